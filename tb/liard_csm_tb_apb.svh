@@ -98,9 +98,10 @@
     apb_penable = 1'b0;
   endtask
 
+  // taken as the holder lets go, with no resumption per pclk edge
   task automatic apb_acquire();
     while (apb_lock)
-      @(posedge pclk);
+      wait (!apb_lock);
     apb_lock = 1'b1;
   endtask
 

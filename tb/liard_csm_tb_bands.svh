@@ -513,12 +513,10 @@
     hold_request = 1'b1;
     wait (held);
     if (holds_done % energy_period == 0) begin
-      repeat (200)
-        @(posedge clk_core);
+      wait_cycles(200);
       energy_check();
     end else begin
-      repeat (64)
-        @(posedge clk_core);
+      wait_cycles(64);
     end
     holds_done++;
   endtask
@@ -550,14 +548,34 @@
     @(posedge clk_core);
   endtask
 
+  // One delay per 256 clocks instead of a resumption per clock. Each delay
+  // ends a quarter period ahead of a rising edge, clear of the clock's own
+  // events, and the edge after it anchors the next.
   task automatic wait_cycles(input int count);
-    repeat (count)
+    int step;
+    if (count <= 0)
+      return;
+    @(posedge clk_core);
+    count--;
+    while (count > 0) begin
+      step = count > 256 ? 256 : count;
+      #((real'(step) - 0.25) * core_period_ns * 1ns);
       @(posedge clk_core);
+      count -= step;
+    end
   endtask
 
+  // Legal strobes are at least 3 clocks apart, so 3 clocks per missing
+  // strobe never pass the count; only the spacing-error steps, which allow
+  // it, strobe faster. A wait on the count itself would add a trigger that
+  // the simulator evaluates at every step, one for each caller.
   task automatic wait_strobes(input longint count);
     longint target;
     target = strobe_total + count;
-    while (strobe_total < target)
-      @(posedge clk_core);
+    while (strobe_total < target) begin
+      if (target - strobe_total > 2)
+        wait_cycles(3 * int'(target - strobe_total - 1));
+      else
+        @(posedge clk_core);
+    end
   endtask

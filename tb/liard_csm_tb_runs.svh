@@ -418,8 +418,7 @@
 
     // the copy runs from S + 128 to about S + 140, S = peak + 147
     cut_line = start_line + 16 * (round_lead() + 136 + 147 + 138);
-    while (source_index[0] < cut_line)
-      @(posedge clk_core);
+    wait_strobes(longint'(cut_line - source_index[0]));
     hold_bands();
     for (int p = 0; p < NUM_BANDS; p++) begin
       reg_read(band_address(p, DETECT_COUNT), count);
@@ -968,7 +967,7 @@
         chain_next(n < count - 1);
         set_noise_db(36.0 + real'(bursts % 5));
         while (closes_seen[0] == earlier)
-          @(posedge clk_core);
+          wait_close();
         wait_cycles(CLOSE_DELAY + GAIN_LATENCY_MAX + 4);
       end
       bursts++;

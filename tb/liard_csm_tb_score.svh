@@ -507,8 +507,8 @@
         pop_reports(32);
         reader_busy = 1'b0;
       end
-      repeat (25)
-        @(posedge pclk);
+      // about 25 pclk cycles
+      wait_cycles(58);
     end
   end
 
@@ -540,7 +540,6 @@
       end
       if (!reader_on)
         pop_reports(512);
-      repeat (50)
-        @(posedge pclk);
+      wait_cycles(115);
     end
   endtask

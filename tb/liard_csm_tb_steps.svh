@@ -193,9 +193,22 @@
         fail("bench timeline: burst window never closed");
         break;
       end
-      @(posedge clk_core);
+      wait_close();
     end
     wait_cycles(CLOSE_DELAY + GAIN_LATENCY_MAX + 4);
+  endtask
+
+  // to the last strobe of the longest open window, else one clock
+  task automatic wait_close();
+    int left;
+    left = 0;
+    for (int p = 0; p < NUM_BANDS; p++)
+      if (band_enabled[p] && window_left[p] > left)
+        left = window_left[p];
+    if (left > 2)
+      wait_strobes(left - 1);
+    else
+      @(posedge clk_core);
   endtask
 
   task automatic set_noise_db(input real level_db);
