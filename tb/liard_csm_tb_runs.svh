@@ -932,7 +932,65 @@
     round_timer_offset = 0;
     for (int p = 0; p < NUM_BANDS; p++)
       loop_state_check(p);
+
+    // SSS segment sums beyond 16 bits, after a restart at FREQUENCY 0
+    hold_bands();
+    disable_bands();
+    echo_delay[0] = 0;
+    echo_gain[0] = 1.0;
+    round_index_forced = -1;
+    load_case("sss_edge");
+    configure_bands(64);
+    play_ssbs(8'h01);
+    sss_edge_check();
+    run_burst();
+    for (int p = 0; p < NUM_BANDS; p++)
+      loop_state_check(p);
   endtask
+
+  // --------------------------------------------------------------------------
+  // SSS segment sums at the edge of 16 bits
+  // --------------------------------------------------------------------------
+
+  // The sss_edge case gives each band's cell (NID1 a) a second NID1 b whose
+  // SSS has the opposite sign on all but one bin of one segment. Its tones
+  // put the imaginary segment sums of a and b just beyond -32768 and +32767
+  // at the scale of the stored bins, a's the larger, so a has the larger
+  // exact metric. Held in 16 bits, a's sum keeps its square and b's loses
+  // 65535, and a sign error in the search would hand the cell to b. The
+  // second NID1 and the segment of each band are those of the generator.
+  localparam int EDGE_SECOND  [NUM_BANDS] = '{301, 173, 215, 112};
+  localparam int EDGE_SEGMENT [NUM_BANDS] = '{3, 5, 5, 5};
+  localparam int EDGE_LIMIT = 32768 + 8;
+
+  function automatic void sss_edge_check();
+    expected_cell_t peak;
+    real            y_re [128];
+    real            y_im [128];
+    real            first_re;
+    real            first_im;
+    real            second_re;
+    real            second_im;
+    int             b;
+    foreach (round_cells[k]) begin
+      b = round_cells[k].band;
+      peak = detect_model[b].find_peak(round_cells[k].pci, round_cells[k].ssb,
+                                       round_cells[k].half_frame + round_line_base[b], round_cells[k].timing,
+                                       round_timer_phase[b], band_l8[b], band_tolerance[b]);
+      detect_model[b].sss_transform(peak.peak_index + csm_detect_model_pkg::SSS_OFFSET, peak.hypothesis, y_re, y_im);
+      detect_model[b].sss_segment(y_re, y_im, round_cells[k].pci / 3, round_cells[k].pci % 3, EDGE_SEGMENT[b],
+                                  first_re, first_im);
+      detect_model[b].sss_segment(y_re, y_im, EDGE_SECOND[b], round_cells[k].pci % 3, EDGE_SEGMENT[b], second_re,
+                                  second_im);
+      $display("note [%s] model: partition %0d segment %0d sums of Y / 16, NID1 %0d (%0.1f, %0.1f), NID1 %0d (%0.1f, %0.1f)",
+               test_name, b, EDGE_SEGMENT[b], round_cells[k].pci / 3, first_re / 16.0, first_im / 16.0,
+               EDGE_SECOND[b], second_re / 16.0, second_im / 16.0);
+      if (peak.hypothesis != (csm_pkg::NUM_HYP - 1) / 2 || first_im / 16.0 > -real'(EDGE_LIMIT) ||
+          second_im / 16.0 < real'(EDGE_LIMIT))
+        fail($sformatf("bench: partition %0d edge cell at hypothesis %0d, imaginary sums %0.1f and %0.1f not beyond +-%0d",
+                       b, peak.hypothesis, first_im / 16.0, second_im / 16.0, EDGE_LIMIT));
+    end
+  endfunction
 
   // --------------------------------------------------------------------------
   // queue_full: report queue full while all partitions drain

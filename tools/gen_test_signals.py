@@ -66,6 +66,10 @@ Signal definitions:
   SSB subcarriers.  The PSS and SSS symbols carry 127/240 of it.
 * Noise is complex white Gaussian over the full 30.72 MHz, mean |n|^2 given
   in dB of LSB^2.
+* An edge cell (case sss_edge) keeps only its PSS. Its SSS symbol is
+  replaced by tones on one SSS segment that drive the segment sums of two
+  NID1 values just beyond the 16-bit range of the search, at a raster
+  offset of 0 so that the mixer passes the samples unchanged.
 * The composite is rounded to integers and must fit 12 bits.  Levels are
   chosen so that the composite rms is at least 12 dB below full scale
   (2047) and no sample clips.  The script stops if one does.
@@ -163,6 +167,8 @@ def ssb_grid(rng, pci, ssb_index):
 
 def cell_waveform(rng, cell, length, half_frame_start, raster_hz):
     grid = ssb_grid(rng, cell["pci"], cell["ssb"])
+    if "edge" in cell:
+        grid[1:, :] = 0.0
     amplitude = np.sqrt(10.0 ** (cell["power_db"] / 10.0) / 240.0)
     first_symbol = SSB_START_SYMBOLS[cell["ssb"]]
     frame_start = half_frame_start + cell["timing"]
@@ -183,6 +189,8 @@ def cell_waveform(rng, cell, length, half_frame_start, raster_hz):
 
     index = np.arange(length)
     phase = rng.uniform(0.0, 2.0 * np.pi)
+    if "edge" in cell:
+        phase = 0.0
     frequency = raster_hz + cell["frequency_hz"]
     return waveform * np.exp(1j * (2.0 * np.pi * frequency / SAMPLE_RATE * index + phase))
 
@@ -192,12 +200,137 @@ def frequency_word(raster_hz):
 
 
 # ----------------------------------------------------------------------------
+# SSS segment sums at the edge of 16 bits
+# ----------------------------------------------------------------------------
+
+# The search holds each segment sum of the capture bins Y / 16 in 16 bits.
+# An edge cell replaces its SSS symbol by tones on the bins of one segment
+# where the SSS of NID1 a and NID1 b differ in sign, plus one bin where they
+# agree. The imaginary segment sums of a and b are then just beyond -32768
+# and +32767, with a's larger in magnitude, so a has the larger exact metric.
+# The tones run on across the neighbouring symbols, so that the capture holds
+# whole periods and no other bin is lit. The levels are set through the
+# arithmetic of the front end at FREQUENCY 0, where the mixer passes the
+# samples unchanged.
+EDGE_LEAD = 24
+GROUP_DELAY = 105.5
+EDGE_TARGET_A = 32768 + 40
+EDGE_TARGET_B = 32768 + 16
+HALFBAND_TAPS = (92, -153, -435, 626, 671, -1852, -116, 3900, -2491, -6985, 10473, 25308)
+
+
+def wrap28(value):
+    value &= (1 << 28) - 1
+    return value - (1 << 28) if value >= (1 << 27) else value
+
+
+def decimate_real(samples):
+    taps = [HALFBAND_TAPS[k] if k <= 11 else HALFBAND_TAPS[22 - k] for k in range(23)]
+    integrators = [0] * 5
+    delays = [0] * 5
+    history = [0] * 23
+    output = []
+    for count, sample in enumerate(samples, start=1):
+        integrators[0] = wrap28(integrators[0] + ((int(sample) * 8191 + 4096) >> 13))
+        for stage in range(1, 5):
+            integrators[stage] = wrap28(integrators[stage] + integrators[stage - 1])
+        if count % 8:
+            continue
+        value = integrators[4]
+        for stage in range(5):
+            delays[stage], value = value, wrap28(value - delays[stage])
+        value = ((value + 16384) >> 15) & 0x1FFF
+        history = [value - 8192 if value >= 4096 else value] + history[:-1]
+        if count % 16:
+            continue
+        total = sum(tap * old for tap, old in zip(taps, history))
+        output.append(max(-2048, min(2047, (total + 16384) >> 15)))
+    return np.array(output, dtype=float)
+
+
+def decimate(samples):
+    return decimate_real(samples.real) + 1j * decimate_real(samples.imag)
+
+
+def pss_reference(nid2):
+    bins = np.zeros(128, dtype=complex)
+    bins[(np.arange(127) - 64) % 128] = pss_sequence(nid2)
+    useful = np.fft.ifft(bins)
+    return np.where(useful.real >= 0, 1.0, -1.0) + 1j * np.where(useful.imag >= 0, 1.0, -1.0)
+
+
+def edge_sums(decimated, edge, nominal):
+    reference = np.conj(pss_reference(edge["nid2"]))
+    power = {n: abs(np.sum(decimated[n - 128:n] * reference)) ** 2 for n in range(nominal - 2, nominal + 3)}
+    peak = max(power, key=power.get)
+    capture = decimated[peak + 146:peak + 274]
+    bins = np.fft.fft(capture) / 16.0
+    sums = []
+    for nid1 in (edge["a"], edge["b"]):
+        sequence = sss_sequence(nid1, edge["nid2"])
+        segment = range(16 * edge["segment"], min(16 * edge["segment"] + 16, 127))
+        sums.append(sum(bins[(m - 64) % 128] * sequence[m] for m in segment))
+    return sums
+
+
+def edge_tones(edge, amplitude, common, turn, index, reference_index):
+    first = sss_sequence(edge["a"], edge["nid2"])
+    second = sss_sequence(edge["b"], edge["nid2"])
+    tones = np.zeros(len(index), dtype=complex)
+    for m in range(16 * edge["segment"], min(16 * edge["segment"] + 16, 127)):
+        level = amplitude if first[m] != second[m] else common
+        tones += -1j * level * first[m] * np.exp(2j * np.pi * (m - 64) * (index - reference_index) / FFT_SIZE)
+    return tones * np.exp(1j * turn)
+
+
+def add_sss_edge(composite, edge_cell, half_frame_start):
+    edge = edge_cell["edge"]
+    frame_start = half_frame_start + edge_cell["timing"]
+    symbol = SSB_START_SYMBOLS[edge_cell["ssb"]] + 2
+    reference_index = frame_start + DECIMATION * symbol_start_decimated(symbol) + cyclic_prefix(symbol)
+    index = np.arange(reference_index - 600, reference_index + FFT_SIZE + 400)
+    enable_line = half_frame_start + DECIMATION * (symbol_start_decimated(SSB_START_SYMBOLS[edge_cell["ssb"]]) - EDGE_LEAD)
+    nominal = int(round(pss_peak_position(edge_cell["ssb"]) - symbol_start_decimated(SSB_START_SYMBOLS[edge_cell["ssb"]])
+                        + EDGE_LEAD + (edge_cell["timing"] + 1 + GROUP_DELAY) / DECIMATION))
+
+    def sums(amplitude, common, turn):
+        trial = composite.copy()
+        trial[index] += edge_tones(edge, amplitude, common, turn, index, reference_index)
+        trial = np.round(trial.real) + 1j * np.round(trial.imag)
+        return edge_sums(decimate(trial[enable_line:index[-1]]), edge, nominal)
+
+    # The imaginary sums are linear in the two levels. The turn cancels the
+    # phase that the front end's delay leaves on the segment, so that the
+    # real sums, which must square alike for a and b, stay small.
+    amplitude, common, turn = 250.0, 0.0, 0.0
+    for _ in range(3):
+        base = sums(amplitude, common, turn)
+        turn -= np.angle(base[0] * 1j)
+        base = np.array([value.imag for value in sums(amplitude, common, turn)])
+        step_a = np.array([value.imag for value in sums(amplitude + 10.0, common, turn)]) - base
+        step_c = np.array([value.imag for value in sums(amplitude, common + 10.0, turn)]) - base
+        matrix = np.array([step_a, step_c]).T / 10.0
+        error = np.array([-EDGE_TARGET_A, EDGE_TARGET_B]) - base
+        amplitude, common = np.array([amplitude, common]) + np.linalg.solve(matrix, error)
+    final = sums(amplitude, common, turn)
+    if (final[0].imag > -EDGE_TARGET_A + 4 or final[1].imag < EDGE_TARGET_B - 4
+            or abs(final[0].real) > 64 or abs(final[1].real) > 64):
+        raise SystemExit(f"edge cell {edge_cell['pci']}: segment sums {final} missed their targets")
+    composite[index] += edge_tones(edge, amplitude, common, turn, index, reference_index)
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
 def cell(pci, ssb, power_db, frequency_hz=0, timing=0):
     return {"pci": pci, "ssb": ssb, "power_db": power_db, "frequency_hz": frequency_hz,
             "timing": timing}
+
+
+def edge_cell(nid2, segment, first, second, power_db, timing):
+    return dict(cell(3 * first + nid2, 0, power_db, 0, timing),
+                edge={"nid2": nid2, "segment": segment, "a": first, "b": second})
 
 
 def band(raster_hz, noise_db, cells):
@@ -297,6 +430,16 @@ def build_cases(num_hyp):
                                 cell(3 * 122 + 1, 0, 46.5, 0, DECIMATION),
                                 cell(3 * 240 + 2, 0, 46.0, 0, 2 * DECIMATION)]),
     ]
+
+    # SSS segment sums just beyond the 16-bit range, one pair of NID1 values
+    # per band, at a timing that puts the capture within 1/32 of a sample of
+    # the SSS symbol
+    cases["sss_edge"] = [
+        band(0, 0.0, [edge_cell(1, 3, 151, 301, 48.0, 6)]),
+        band(0, 0.0, [edge_cell(0, 5, 9, 173, 48.0, 6)]),
+        band(0, 0.0, [edge_cell(0, 5, 109, 215, 48.0, 6)]),
+        band(0, 0.0, [edge_cell(0, 5, 80, 112, 48.0, 6)]),
+    ]
     return cases
 
 
@@ -338,6 +481,11 @@ def write_case(directory, name, bands, num_hyp, seed):
         noise_power = 10.0 ** (b["noise_db"] / 10.0)
         composite += np.sqrt(noise_power / 2.0) * (rng.standard_normal(length)
                                                     + 1j * rng.standard_normal(length))
+        for c in b["cells"]:
+            if "edge" in c:
+                if b["raster_hz"] != 0:
+                    raise SystemExit(f"case {name}: edge cells need a raster offset of 0")
+                add_sss_edge(composite, c, half_frame_start)
 
         # quantize
         rms = np.sqrt(np.mean(np.abs(composite) ** 2) / 2.0)
