@@ -1747,10 +1747,19 @@ following table.
        dropped runner-up is not the window's last detection. The same
        samples are then played again: the earlier peak matches its record
        and replaces the echo's group, with DROPS 2, RECORDED at PCI 190's
-       timing, and PCI 264 reported at the earlier peak's level.
+       timing, and PCI 264 reported at the earlier peak's level. Every
+       partition is then restarted at FREQUENCY 0 for the sss_edge case.
+       Its cell on each band (NID1 a) has a partner NID1 b whose SSS
+       differs in sign on 14 or 15 bins of one segment. Tones on that
+       segment put the imaginary segment sums of a and b, in units of the
+       stored bins Y / 16, at about -32807 and +32783, beyond the 16-bit
+       range, so that a's exact metric is 0.15% above b's. The model must
+       show both sums beyond 32776 in magnitude, and every partition must
+       resolve a with its RSRP and RSSI.
 
-SS-RSRP must match the reference model within 0.02 dB; the runs measured
-at most 0.0093 dB. RSSI, alone or summed, must equal the model's exactly.
+SS-RSRP must match the reference model within 0.02 dB. The runs measured
+at most 0.0093 dB, and 0.0107 dB for the sss_edge cells, whose imaginary
+segment sum the search holds at -32768. RSSI, alone or summed, must equal the model's exactly.
 All other results (burst power, gain words, PCIs, counts, report words)
 must match the model exactly.
 
@@ -1765,10 +1774,9 @@ are listed in the following table.
      - What the bench cannot see
    * - SS-RSRP bound
      - SS-RSRP is held to the model within 0.02 dB, so a fault that moves
-       the SSS datapath by one rounding step is not seen. Inverting the
-       m-sequence sign of the SSS search negates every segment sum and
-       changes a metric only where a sum saturates at -32768 or where the
-       cancellation estimate (S + 8) >>> 4 meets a tie.
+       the SSS datapath by one rounding step is not seen unless it changes
+       the resolved NID1 or a threshold decision, as the sss_edge cells
+       make an inverted m-sequence sign in the search do.
    * - Timer wrap
      - The PSS detector's half-frame wrap yields only timer values below
        120, off every SSB position for TIMER_PHASE within 0 to 9,599. Such
@@ -1789,15 +1797,41 @@ are listed in the following table.
        bench holds test_mode at 0, and the scan flush simulation holds
        both resets inactive.
 
-The nine runs simulate about 1,378,000 ``clk_core`` cycles in all and take
-about 102 s in Verilator, one run after another, on a loaded machine;
-sign-off's bench check measured 144 s for all runs. This does not meet the
-aim of 40 s for all runs together, which gate-level simulation and
-mutation testing need because they repeat the runs many times. The cause
-is queue_full, which simulates about 686,000 cycles and takes about 51 s
-alone. Filling the 512-word
-queue takes 128 burst summaries, each at the end of a window of at least
-1,024 strobes, which is about 490,000 cycles at the full strobe rate.
+The nine runs simulate about 1,424,000 ``clk_core`` cycles in all, and
+sign-off's bench check measured 133 s for them. This does not meet the aim
+of 40 s for all runs together, which gate-level simulation and mutation
+testing need because they repeat the runs many times, and the bench cannot
+meet it. The figures that show why are given in the following table. They
+were measured with callgrind on the hypotheses run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Instructions per ``clk_core`` cycle
+     - 188,000
+   * - Of which the design's evaluation at the two clock edges
+     - about 178,000
+   * - Of which the bench's processes and their resumption
+     - about 10,000
+   * - Evaluations per cycle, pclk running
+     - 2.9
+   * - Evaluations per cycle, pclk stopped between transfers
+     - 2.4, for about 3% fewer instructions
+
+Each evaluation recomputes the enables and triggers of about 50 gated
+clocks per partition, whatever the partitions do, so the time per cycle is
+nearly the same in every run and a run's time follows its cycle count. The
+bench waits by delay and by strobe count rather than clock by clock, and
+pclk runs throughout, since stopping it gained too little to change how
+the APB side is clocked. queue_full simulates 686,000 cycles. Filling the
+512-word queue takes 128 burst summaries, each at the end of a window of at
+least 1,024 strobes, which is 491,520 cycles at the full strobe rate, and
+these alone take more than 40 s. The other runs are mostly SSB rounds,
+each about 37,000 cycles from the lead-in to the cell table, which the
+design's detection latency fixes.
 
 Figures
 -------
