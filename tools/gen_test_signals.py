@@ -307,9 +307,9 @@ def add_sss_edge(composite, edge_cell, half_frame_start):
         base = sums(amplitude, common, turn)
         turn -= np.angle(base[0] * 1j)
         base = np.array([value.imag for value in sums(amplitude, common, turn)])
-        step_a = np.array([value.imag for value in sums(amplitude + 10.0, common, turn)]) - base
-        step_c = np.array([value.imag for value in sums(amplitude, common + 10.0, turn)]) - base
-        matrix = np.array([step_a, step_c]).T / 10.0
+        step_amplitude = np.array([value.imag for value in sums(amplitude + 10.0, common, turn)]) - base
+        step_common = np.array([value.imag for value in sums(amplitude, common + 10.0, turn)]) - base
+        matrix = np.array([step_amplitude, step_common]).T / 10.0
         error = np.array([-EDGE_TARGET_A, EDGE_TARGET_B]) - base
         amplitude, common = np.array([amplitude, common]) + np.linalg.solve(matrix, error)
     final = sums(amplitude, common, turn)
