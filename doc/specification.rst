@@ -1798,7 +1798,7 @@ are listed in the following table.
        both resets inactive.
 
 The nine runs simulate about 1,424,000 ``clk_core`` cycles in all, and
-sign-off's bench check measured 133 s for them. This does not meet the aim
+sign-off's bench check measured 135 s for them. This does not meet the aim
 of 40 s for all runs together, which gate-level simulation and mutation
 testing need because they repeat the runs many times, and the bench cannot
 meet it. The figures that show why are given in the following table. They
