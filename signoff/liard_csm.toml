@@ -80,13 +80,13 @@ from   = ["u_apb_bridge.rdata_reg"]
 to     = ["u_apb_slave.prdata_reg"]
 reason = "read data held in clk_core while busy is low, taken in pclk once the synchronized busy level has fallen"
 
-# The slice's synchronized reset drives the partition's reset pin, which the
-# partition synchronizes again in its own u_reset_sync.
+# The core's synchronized reset is also the data of the APB side's
+# core-in-reset flag. Each slice's synchronized reset drives its partition's
+# rst_n in clk_core, a timed path that is no crossing.
 [[crossing]]
-scheme = "reset"
-from   = ["u_slice*_reset_sync.stage2_reg"]
-modes  = ["func"]
-reason = "synchronized core reset into a partition's rst_n, released again through the partition's two-flop u_reset_sync"
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2_reg"]
+reason = "level that changes only at a core reset, into pclk through the csm_sync two-flop synchronizer u_apb_bridge.u_core_reset_flag"
 
 # Scan ports change only while the chains shift.
 [[crossing]]
