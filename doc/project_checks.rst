@@ -10,7 +10,8 @@ The sign-off command judges most targets of Liard-CSM. Five short scripts in
 partition boundaries, partition utilization and channel widths, current
 density in the supply grid, pre-route wire R and C against extraction, and
 WNS drift from each flow stage to sign-off. A sixth script fits the flow's
-layer RC from the same data as the correlation.
+layer RC from the same data as the correlation, and a seventh checks
+antennas on nets that cross a partition's edge.
 
 Conventions
 ===========
@@ -226,3 +227,18 @@ sign-off report in which the slack check did not run, or when no stage has
 a margin. The self-test plants a stage 0.40 ns over sign-off against a
 0.2 ns margin, a summary without setup slack, an unreadable slack and a
 sign-off report without timing.
+
+Antennas across Partition Edges
+===============================
+
+``scripts/strict_antenna.sh GDS TOPCELL`` runs the kit's KLayout antenna
+deck on a merged GDS, rewritten at run time so that a net counts no metal
+area when its own gates have a diode of over 0.16 um2 and all of it
+otherwise. The kit's deck credits a diode that only a higher metal joins,
+so a net from the top into a partition's gate can pass it while the
+partition's abstract carries no antenna values. The script prints the
+markers of each rule and fails on any. It cannot run when the kit's deck no
+longer has the text that it rewrites, or when KLayout writes no report.
+Its self-test draws one gate on a 100 x 100 um Metal1 plate with no diode,
+and passes only when the deck reports it.
+

@@ -87,6 +87,7 @@ step current_density_self_test python3 scripts/current_density.py --self-test
 step rc_correlation_self_test scripts/rc_correlation.sh --self-test
 step fit_layer_rc_self_test python3 scripts/fit_layer_rc.py --self-test
 step wns_drift_self_test python3 scripts/wns_drift.py --self-test
+step strict_antenna_self_test scripts/strict_antenna.sh --self-test
 
 # ----------------------------------------------------------------------------
 # Lint and unit benches

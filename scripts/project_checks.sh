@@ -55,6 +55,11 @@ step flat_timing scripts/flat_timing.sh \
   --sdc func=constraints/liard_csm_func.sdc --sdc shift=constraints/liard_csm_shift.sdc
 
 # ----------------------------------------------------------------------------
+# Antennas across partition edges, on sign-off's merged GDS
+# ----------------------------------------------------------------------------
+step strict_antenna scripts/strict_antenna.sh "$signoff_dir/liard_csm/drc/checked.gds" liard_csm
+
+# ----------------------------------------------------------------------------
 # Grid current density, RC correlation and WNS drift per level
 # ----------------------------------------------------------------------------
 for level in csm_band liard_csm; do
