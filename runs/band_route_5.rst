@@ -36,7 +36,7 @@ free)::
     7_1_grt_repair  area 1,240,507 um2 (54%)   setup -0.153   hold +0.079   64,086 instances
     7_route         0 router violations        setup -0.593   hold +0.013
     7_2_eco         0 router violations        setup +0.067   hold +0.044   64,249 instances
-    7_3_hold        0 router violations        hold +0.060                 64,249 instances
+    7_3_hold        0 router violations        setup -0.155   hold +0.060   64,249 instances
 
 Hold stage, setup repair on the slow corner's extraction with scan shift
 and test mode held off::
@@ -47,6 +47,12 @@ and test mode held off::
     final |  0 | 14 |  0 |  0 | 12 | +0.0% |  0.007 | -14.8 |  0.0 |  1 | u_cell_table.u_maf.stage2_magnitude[47]
     [INFO RSZ-0033] No hold violations found.
     hold: 0 router violations
+
+The repair reached +0.007 ns on the eco stage's extraction, but the hold
+stage's own final extraction reads -0.155 ns on the same multiply-add path
+(``u_cell_table.u_maf.stage1_sum[29]`` to ``stage2_magnitude[47]``), with
+the installed kit's Liberty. The 14 resized cells were legalized, up to
+26.5 um away, and their 55 nets rerouted, which took the gain back.
 
 SRAM clock leads after the hold stage (``reports/7_3_hold.sram``)::
 
@@ -139,5 +145,10 @@ SRAM pins lead the registers by 0.41 to 0.54 ns at slow after routing,
 less than in band-route-3 and short of the plan's 0.7 ns; sign-off's
 timing passes with them. Setup at sign-off is 0.139 ns less than on
 band-route-3. The flow reads every slack against the kit's Liberty
-revision 0.1.4, which is 0.1 to 0.25 ns more pessimistic than sign-off's
-revision 0.1.3 on this block (``runs/liberty_revision.rst``).
+revision 0.1.4, which is 0.1 to 0.29 ns more pessimistic than sign-off's
+revision 0.1.3 on this block (``runs/liberty_revision.rst``): with it, on
+sign-off's own parasitics, the partition misses setup by 0.155 ns on the
+multiply-add path above, where sign-off reads +0.136 ns. Flat timing
+across the levels therefore fails at the slow corner
+(``runs/flat_timing_4.txt``). A setup round on the hold stage's result is
+being tried (``flow/setup_eco.tcl``).

@@ -27,7 +27,7 @@ cells are slower at both corners. The SRAM views are the same in both.
 OpenSTA with either cell Liberty, sign-off's netlist and parasitics, and
 the functional SDC. With revision 0.1.3 it gives sign-off's slacks to the
 picosecond; with revision 0.1.4 it gives the flow's. Nothing in the flow
-changes: it closes on the slower revision, so every slack that sign-off
+changes: it times with the slower revision, so every slack that sign-off
 reports is at least as large as the flow's.
 
 Report Lines
@@ -83,6 +83,26 @@ table, in ns.
      - +0.0812
      - +0.0812
      - +0.0662
+
+The same script on band-signoff-6 (band-route-5) at the slow corner is
+compared in the following table, in ns. There the kit's revision fails
+setup on ``u_cell_table.u_maf.stage1_sum[29]`` to ``stage2_magnitude[47]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sign-off, band-signoff-6
+     - Revision 0.1.3
+     - Revision 0.1.4
+   * - Slow, setup
+     - +0.1357
+     - +0.1357
+     - -0.1551
+   * - Slow, hold
+     - +0.2085
+     - +0.2085
+     - +0.1904
 
 What Went Unchecked
 ===================

@@ -462,6 +462,61 @@ it differs from the RTL commit.
      - 64,086
      - d45d2d5 (flow 8b7e7f9)
      - no
+   * - band-route-5
+     - band-route-4 carried on: hold stage, GDS, abstract
+     - +0.007 (functional, after repair)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 54% (1,242,205 um2)
+     - 64,249
+     - d45d2d5 (flow 8b7e7f9)
+     - no
+   * - band-signoff-6
+     - sign-off on band-route-5, OPEN on mutants
+     - +0.136
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 53.93%
+     - 48,764 logic cells
+     - d45d2d5 (flow 8b7e7f9)
+     - no
+   * - band-mutants-7
+     - bench and mutants only, bench of b999c25
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d45d2d5 (bench b999c25)
+     - no
+   * - top-route-4
+     - hold stage on the routed top, GDS
+     - +0.054 (functional, after repair)
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - n/a
+     - 48,891
+     - d45d2d5 (flow 8b7e7f9)
+     - no
+   * - top-signoff-6
+     - sign-off on top-route-4
+     - +0.444
+     - 0
+     - +0.088
+     - 0
+     - see record
+     - n/a
+     - 36,918 logic cells
+     - d45d2d5 (flow 8b7e7f9)
+     - no
 
 Records
 =======
@@ -510,19 +565,27 @@ Each run that decided something has a short record, listed below.
    * - `band_route_4.rst <band_route_4.rst>`_
      - Partition synthesized with unmerged registers, rtl check on its
        global-route database
+   * - `band_route_5.rst <band_route_5.rst>`_
+     - Partition with unmerged registers finished, sixth sign-off
+   * - `top_route_4.rst <top_route_4.rst>`_
+     - Top on band-route-5, sixth sign-off
+   * - `liberty_revision.rst <liberty_revision.rst>`_
+     - Flow timing against sign-off timing: cell Liberty revisions
 
-The sign-off logs of the last runs are excerpted in ``band_signoff_5.txt``
-and ``top_signoff_5.txt`` (earlier ``band_signoff_4.txt``,
+The sign-off logs of the last runs are excerpted in ``band_signoff_6.txt``
+and ``top_signoff_6.txt`` (earlier ``band_signoff_5.txt``,
+``top_signoff_5.txt``, ``band_signoff_4.txt``,
 ``band_signoff_2.txt`` and ``top_signoff_1.txt``), and flat timing across
-the levels in ``flat_timing_3.txt`` (earlier ``flat_timing_2.txt`` and
-``flat_timing_1.txt``);
+the levels in ``flat_timing_4.txt`` (earlier ``flat_timing_3.txt``,
+``flat_timing_2.txt`` and ``flat_timing_1.txt``); the mutants of the
+partition's current bench are in ``band_mutants_7.txt``;
 placement excerpts are in ``band_place_5.txt`` and ``top_place_6.txt``
 (written by ``scripts/run_excerpt.sh``), earlier ones in
 ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made with
 ``--record`` write their figures to ``signoff.csv``, one row per run. The
-pictures of the finished layouts are ``csm_band_final.png`` (band-route-3)
-and ``liard_csm_final.png`` (top-route-3), and of the placements
-``csm_band_placed.png`` (band-route-3) and
-``liard_csm_placed.png``. In the pictures, registers are red, loop-slice
+pictures of the finished layouts are ``csm_band_final.png`` (band-route-5)
+and ``liard_csm_final.png`` (top-route-4), and of the placements
+``csm_band_placed.png`` (band-route-5) and
+``liard_csm_placed.png`` (top-route-4). In the pictures, registers are red, loop-slice
 registers purple, buffers and inverters orange, other logic grey, SRAMs
 blue and clock gates green.
