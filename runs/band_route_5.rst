@@ -150,5 +150,7 @@ revision 0.1.3 on this block (``runs/liberty_revision.rst``): with it, on
 sign-off's own parasitics, the partition misses setup by 0.155 ns on the
 multiply-add path above, where sign-off reads +0.136 ns. Flat timing
 across the levels therefore fails at the slow corner
-(``runs/flat_timing_4.txt``). A setup round on the hold stage's result is
-being tried (``flow/setup_eco.tcl``).
+(``runs/flat_timing_4.txt``). Three setup rounds on a copy of this
+layout, with ``flow/setup_eco.tcl``, reached +0.045 ns
+(``runs/band_setup_eco_1.rst``); this layout and its sign-off predate
+them.

@@ -517,6 +517,17 @@ it differs from the RTL commit.
      - 36,918 logic cells
      - d45d2d5 (flow 8b7e7f9)
      - no
+   * - band-setup-eco-1
+     - three setup rounds on a copy of band-route-5 (trial)
+     - +0.045
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 54% (1,242,327 um2)
+     - 64,250
+     - d45d2d5 (flow 8b7e7f9, flow/setup_eco.tcl)
+     - yes
 
 Records
 =======
@@ -571,6 +582,8 @@ Each run that decided something has a short record, listed below.
      - Top on band-route-5, sixth sign-off
    * - `liberty_revision.rst <liberty_revision.rst>`_
      - Flow timing against sign-off timing: cell Liberty revisions
+   * - `band_setup_eco_1.rst <band_setup_eco_1.rst>`_
+     - Setup rounds on a copy of the routed partition (trial)
 
 The sign-off logs of the last runs are excerpted in ``band_signoff_6.txt``
 and ``top_signoff_6.txt`` (earlier ``band_signoff_5.txt``,

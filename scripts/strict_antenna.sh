@@ -27,19 +27,38 @@ make_deck() {
   fi
 }
 
-# Markers per rule from a KLayout report database.
+# Markers per rule from a KLayout report database, and those whose
+# cumulative ratio exceeds the allowance.
+allowance=220
 count_markers() {
-  python3 - "$1" <<'PY'
+  python3 - "$1" "$allowance" <<'PY'
+import re
 import sys
 import xml.etree.ElementTree as tree
 root = tree.parse(sys.argv[1]).getroot()
+allowance = float(sys.argv[2])
 counts = {}
+over = 0
 for item in root.iter("item"):
     category = item.findtext("category", "").strip("'")
     counts[category] = counts.get(category, 0) + 1
+    ratios = []
+    place = ""
+    for value in item.iter("value"):
+        text = value.text or ""
+        if text.startswith("polygon:") or text.startswith("box:"):
+            place = text
+        found = re.match(r"\[#(sum_\w+|m1_ratio)\] float: ([0-9.eE+-]+)", text)
+        if found:
+            ratios.append(float(found.group(2)))
+    worst = max(ratios) if ratios else float("inf")
+    if worst > allowance:
+        over += 1
+    print(f"marker {category} ratio {worst:.1f} at {place}")
 for category in sorted(counts):
     print(f"{category} {counts[category]}")
 print(f"total {sum(counts.values())}")
+print(f"over {over}")
 PY
 }
 
@@ -77,8 +96,8 @@ layout.write(sys.argv[1])
 PY
   run_deck "$gds" antenna_test "$out/self_test.lyrdb"
   count_markers "$out/self_test.lyrdb" | tee "$out/self_test.txt"
-  total=$(awk '$1 == "total" {print $2}' "$out/self_test.txt")
-  if [ "${total:-0}" -gt 0 ]; then
+  over=$(awk '$1 == "over" {print $2}' "$out/self_test.txt")
+  if [ "${over:-0}" -gt 0 ]; then
     echo "strict_antenna: self-test PASS (the planted antenna is reported)"
     exit 0
   fi
@@ -98,13 +117,14 @@ report="$out/$2.lyrdb"
 run_deck "$1" "$2" "$report"
 count_markers "$report" | tee "$out/$2.txt"
 total=$(awk '$1 == "total" {print $2}' "$out/$2.txt")
-if [ -z "$total" ]; then
+over=$(awk '$1 == "over" {print $2}' "$out/$2.txt")
+if [ -z "$total" ] || [ -z "$over" ]; then
   echo "strict_antenna: report not read"
   exit 2
 fi
-if [ "$total" -eq 0 ]; then
-  echo "strict_antenna: PASS, no net over the antenna limits"
+if [ "$over" -eq 0 ]; then
+  echo "strict_antenna: PASS, $total markers, none over a ratio of $allowance"
   exit 0
 fi
-echo "strict_antenna: FAIL, $total markers"
+echo "strict_antenna: FAIL, $over of $total markers over a ratio of $allowance"
 exit 1

@@ -82,8 +82,9 @@ Open, each with its figure in `signoff/pending` where the sign-off command judge
 - Flat timing across the levels (`runs/flat_timing_4.txt`), which times cells with the installed kit's Liberty revision
   0.1.4, misses setup by 0.155 ns at slow inside each partition, on the cell table multiply-add's path from
   stage1_sum[29] to stage2_magnitude[47]; sign-off, with revision 0.1.3, reads +0.136 ns there. The partition's hold
-  stage had repaired it to +0.007 ns on the eco stage's extraction, and its reroute took the gain back. A setup round on
-  the hold stage's result (`flow/setup_eco.tcl`, not yet a flow stage) is under trial.
+  stage had repaired it to +0.007 ns on the eco stage's extraction, and its reroute took the gain back. Three rounds of
+  `flow/setup_eco.tcl` on a copy of band-route-5 reached +0.045 ns setup and +0.060 ns hold on their own extraction
+  (`runs/band_setup_eco_1.rst`); it is not yet a flow stage, and the layouts signed off here predate it.
 - Top: its size, 36,918 cells against 30,000.
 - Partition utilization is 53.93% at sign-off with every register kept apart, above the 52% that the outline was sized
   for; after placement it is 51.59%.
