@@ -236,8 +236,11 @@ deck on a merged GDS, rewritten at run time so that a net counts no metal
 area when its own gates have a diode of over 0.16 um2 and all of it
 otherwise. The kit's deck credits a diode that only a higher metal joins,
 so a net from the top into a partition's gate can pass it while the
-partition's abstract carries no antenna values. The script prints the
-markers of each rule and fails on any. It cannot run when the kit's deck no
+partition's abstract carries no antenna values. The script prints each
+marker with its largest cumulative ratio and the markers of each rule. It
+fails on a marker over a ratio of 220, 10% above the rule's 200; markers
+up to 220 are listed and pass, since the rewritten deck counts a net's
+whole area where the kit's deck would credit a distant diode. It cannot run when the kit's deck no
 longer has the text that it rewrites, or when KLayout writes no report.
 Its self-test draws one gate on a 100 x 100 um Metal1 plate with no diode,
 and passes only when the deck reports it.
