@@ -41,6 +41,7 @@ Bench figures are from the workload run of `liard_csm_tb`. Nothing here is signe
 | Grid current density | within the technology LEF's DC limits | partition worst 0.133 of the limit, top 0.203 (both Metal1) | `scripts/current_density.py` on band-signoff-6 and top-signoff-6 |
 | Pre-route RC against extraction | within 10% on 90% of nets over 100 um | partition R within 10% on 15.9%, C on 43.6% of 6,387 nets; top R on 11.3%, C on 37.1% of 6,276 nets: not met | `scripts/rc_correlation.sh` on band-signoff-6 and top-signoff-6 |
 | WNS drift to sign-off | within each stage's margin | partition: placement +0.087 ns (margin 0.35), tree +0.075 ns (0.30), global route after repair pessimistic | `scripts/wns_drift.py` on band-signoff-6 |
+| Antennas across partition edges | kit's antenna rules | top: one net, two gates inside u_band0, at a cumulative ratio of 200.3 against 200; none over the 220 allowed | `scripts/strict_antenna.sh` on top-signoff-6's GDS |
 | Power | | partition 57.08 mW on the workload | band-signoff-6 |
 | Coverage | at least 90% of lines and branches | 98.58% of lines, 97.07% of branches | band-signoff-6 |
 | DRC, LVS | clean | partition clean (the kit's KLayout decks); top LVS clean on its own run; top DRC: see `runs/top_signoff_6.txt` | band-signoff-6, top-signoff-6 |
