@@ -4,7 +4,7 @@
 # ============================================================================
 
 THREADS ?= 8
-STAGES  := synth floorplan scan pdn gplace place cts grt route eco hold finish
+STAGES  := synth floorplan scan pdn gplace place cts grt route eco hold setup_eco finish
 export THREADS
 
 .PHONY: gate-sims all kit test bench unit-tests lint flow-ci floorplan-check images signoff handoff clean \
@@ -44,7 +44,9 @@ csm_band-eco: csm_band-route
 	flow/run_stage.sh csm_band eco
 csm_band-hold: csm_band-eco
 	flow/run_stage.sh csm_band hold
-csm_band-finish: csm_band-hold
+csm_band-setup_eco: csm_band-hold
+	flow/run_stage.sh csm_band setup_eco
+csm_band-finish: csm_band-setup_eco
 	flow/run_stage.sh csm_band finish
 csm_band-abstract: csm_band-finish
 	flow/run_stage.sh csm_band abstract
@@ -74,7 +76,9 @@ liard_csm-eco: liard_csm-route
 	flow/run_stage.sh liard_csm eco
 liard_csm-hold: liard_csm-eco
 	flow/run_stage.sh liard_csm hold
-liard_csm-finish: liard_csm-hold
+liard_csm-setup_eco: liard_csm-hold
+	flow/run_stage.sh liard_csm setup_eco
+liard_csm-finish: liard_csm-setup_eco
 	flow/run_stage.sh liard_csm finish
 liard_csm-abstract: liard_csm-finish
 	flow/run_stage.sh liard_csm abstract

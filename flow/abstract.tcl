@@ -30,7 +30,7 @@ if {$source eq "finish"} {
   read_constraints func
   set_propagated_clock [all_clocks]
   # Each view takes the extraction of its own corner, as sign-off scales it.
-  read_spef $out_dir/[dict get {slow 7_3_hold_slow.spef typ final.spef fast 7_3_hold_fast.spef} $corner]
+  read_spef $out_dir/[dict get {slow 7_4_setup_eco_slow.spef typ final.spef fast 7_4_setup_eco_fast.spef} $corner]
 } else {
   read_db $out_dir/5_place.odb
   read_constraints func

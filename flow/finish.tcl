@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/reroute.tcl
 
 set ::clock_tree_built 1
-load_stage 7_3_hold
+load_stage 7_4_setup_eco
 set block [ord::get_db_block]
 
 puts "finish: [rename_clashing_nets] nets renamed apart from instances"

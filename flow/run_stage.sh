@@ -29,7 +29,8 @@ case $stage in
   route)     previous=grt;       output=7_route.odb ;;
   eco)       previous=route;     output=7_2_eco.odb ;;
   hold)      previous=eco;       output=7_3_hold.odb ;;
-  finish)    previous=hold;      output=final.gds ;;
+  setup_eco) previous=hold;      output=7_4_setup_eco.odb ;;
+  finish)    previous=setup_eco; output=final.gds ;;
   abstract)  previous=${ABSTRACT_SOURCE:-finish}; output=abstract/${level}_fast.lib ;;
   *) echo "run_stage: unknown stage $stage" >&2; exit 2 ;;
 esac
@@ -59,6 +60,7 @@ else
   case $stage in
     cts|route|eco) inputs+=("$root/flow/clock_report.tcl" "$root/flow/reroute.tcl") ;;
     hold)          inputs+=("$root/flow/clock_report.tcl" "$root/flow/reroute.tcl" "$root/flow/extract_corners.tcl") ;;
+    setup_eco)     inputs+=("$root/flow/setup_round.tcl" "$root/flow/clock_report.tcl" "$root/flow/reroute.tcl" "$root/flow/extract_corners.tcl") ;;
     finish)        inputs+=("$root/flow/reroute.tcl") ;;
   esac
   for file in "$root/flow/${level}_$stage.tcl" "$root"/constraints/${level}_*.sdc; do

@@ -1,71 +1,28 @@
 # ============================================================================
 # setup_eco.tcl
-# Setup repair round on the hold stage's extraction
+# Setup rounds on the routed database until extraction meets
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/clock_report.tcl
-source $flow_dir/reroute.tcl
 
-# The hold stage repairs setup on the eco stage's extraction, and its own
-# reroute can take the gain back: band-route-5 repaired the cell table's
-# multiply-add to +0.007 ns there and read -0.155 ns on the final
-# extraction. This round repairs on the extraction of the hold stage's
-# result and is judged on an extraction of its own.
-set ::clock_tree_built 1
-load_stage 7_3_hold
-set_dont_use $::kit(dont_use)
-puts "setup_eco: [rename_clashing_nets] nets renamed apart from instances"
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/7_3_hold_$corner.spef
+# Each round runs in a session of its own, as the trial of band-setup-eco-1
+# did: three rounds took the partition from -0.155 to +0.045 ns.
+set max_rounds 4
+set source     7_3_hold
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set ::env(ROUND_SOURCE) $source
+  set log $out_dir/logs/setup_eco_$round.log
+  exec openroad -no_init -no_splash -exit $flow_dir/setup_round.tcl >& $log
+  set handle [open $out_dir/reports/7_4_setup_eco.round]
+  lassign [string trim [read $handle]] setup hold
+  close $handle
+  puts "setup_eco: round $round from $source, setup $setup ns, hold $hold ns"
+  set source 7_4_setup_eco
+  if {$setup >= 0.0 && $hold >= 0.0} {
+    break
+  }
 }
 
-# Functional slack, as sign-off holds scan shift and test mode off
-set test_pins [get_ports -quiet {scan_en test_mode}]
-set_case_analysis 0 $test_pins
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# Repair estimates the wires of resized cells' nets from placement, which
-# read 0.18 ns better than their extraction on the multiply-add path.
-set setup_round_margin 0.25
-set hold_round_margin  0.03
-if {$hardened ne ""} {
-  set hold_round_margin 0.06
+if {$setup < 0.0 || $hold < 0.0} {
+  puts "setup_eco: timing still missed after $max_rounds rounds"
 }
-
-set before [cell_states]
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_round_margin -sequence "sizeup,swap,buffer,split"
-unset_case_analysis $test_pins
-repair_timing -hold -hold_margin $hold_round_margin
-legalize_changed $before
-lassign [unroute_changed $before {}] nets cells
-puts "setup_eco: $nets nets of $cells added and changed cells rerouted"
-global_route -end_incremental
-
-if {$nets > 0} {
-  set markers [route_changed $out_dir/reports/7_4_setup_eco.drc $out_dir/reports/7_4_setup_eco.antenna]
-  puts "setup_eco: $markers router violations"
-}
-save_stage 7_4_setup_eco
-
-# ----------------------------------------------------------------------------
-# Extracted timing
-# ----------------------------------------------------------------------------
-set ::env(EXTRACT_STAGE) 7_4_setup_eco
-exec openroad -no_init -no_splash -exit $flow_dir/extract_corners.tcl >& $out_dir/logs/setup_eco_extract.log
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/7_4_setup_eco_$corner.spef
-}
-set_case_analysis 0 $test_pins
-puts "setup_eco: functional slack on its own extraction"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-unset_case_analysis $test_pins
-report_clock_skew -setup -digits 3 >  $out_dir/reports/7_4_setup_eco.skew
-report_macro_clocks $out_dir/reports/7_4_setup_eco.sram clk_core
-report_stage 7_4_setup_eco

@@ -81,6 +81,26 @@ table (slow corner, functional mode, the kit's Liberty revision 0.1.4).
      - 1,242,312 um2
      - 1,242,327 um2
 
+Stage Trial
+===========
+
+The round then became ``flow/setup_round.tcl``, and ``flow/setup_eco.tcl``
+runs it, each round in a session of its own, until the round's extraction
+meets setup and hold, at most four times. It is the flow's setup_eco stage
+between hold and finish. On the same copy, restored to band-route-5's hold
+stage, the stage's first round (margin 0.25 ns from the start) and a
+second round run with the round script alone gave::
+
+    round 1   start -0.155   repair estimate +0.128   26 resized, 1 buffer, 32 pin swaps, 82 nets   extracted -0.018
+    round 2   start -0.018   12 resized, 37 nets rerouted                                            extracted +0.037
+    setup_eco: 0 router violations
+    worst slack min 0.060
+
+The stage's first run read its round result in seconds rather than ns and
+stopped after one round; the second round was therefore run by hand with
+the corrected script. The stage has not yet run whole, and neither finish,
+the abstract nor sign-off has been run on its result.
+
 What Failed or Went Unchecked
 =============================
 
@@ -88,7 +108,6 @@ Three rounds closed the gap: the third read +0.045 ns of setup and
 +0.060 ns of hold at the slow corner on its own extraction, with no router
 violation. The SRAM clock leads did not change. Each round takes about 30
 minutes, most of it reading the extraction, the router's first passes and
-the extraction itself. The trial is not a flow stage yet, and a stage would
-have to repeat the round until the extraction meets timing: the partition's layout, its sign-off and
-the top are still those of band-route-5 and top-route-4. Sign-off was not
+the extraction itself. The partition's layout, its sign-off and the top
+are still those of band-route-5 and top-route-4. Sign-off was not
 run on the trial's databases, and neither was the fast corner's setup.

@@ -125,7 +125,7 @@ u_band0/clk_core                             slow       0.100     1.900     1.80
 
 def main():
     parser = argparse.ArgumentParser(description="Partition clock arrival against the top's registers")
-    parser.add_argument("--top-report", default="build/liard_csm/reports/7_3_hold.sram")
+    parser.add_argument("--top-report", default="build/liard_csm/reports/7_4_setup_eco.sram")
     parser.add_argument("--abstract", default="build/csm_band/abstract")
     parser.add_argument("--partition", default="csm_band")
     parser.add_argument("--limit", type=float, default=0.15)

@@ -41,7 +41,7 @@ spef() {
 # Floorplan and clocks
 # ----------------------------------------------------------------------------
 step channels scripts/check_channels.sh build/liard_csm/final.odb build/csm_band/final.odb
-step clock_interfaces scripts/clock_interfaces.py --top-report build/liard_csm/reports/7_3_hold.sram \
+step clock_interfaces scripts/clock_interfaces.py --top-report build/liard_csm/reports/7_4_setup_eco.sram \
   --abstract build/csm_band/abstract --partition csm_band
 
 # ----------------------------------------------------------------------------

@@ -55,7 +55,8 @@ Done:
   generator, all RTL of both levels, the top-level testbench (nine runs, all passing) and ten unit benches.
 - Constraints by mode for both levels, the kit setup, and the flow from synthesis to GDS as make stages: synthesis,
   floorplan, scan, power grid, placement, clock tree, global route, detailed route, ECO on the routed database, setup
-  and hold repair on extraction at sign-off's corners, finish (fill, GDS and SPEF) and the abstract (LEF, one Liberty
+  and hold repair on extraction at sign-off's corners, setup rounds on the routed database until its extraction meets
+  timing (added after the layouts below were built), finish (fill, GDS and SPEF) and the abstract (LEF, one Liberty
   view per corner written in its own session, clock latency).
 - Both levels routed to GDS at the 52% partition outline with no router violation, synthesized with every register
   kept and none merged (band-route-5, top-route-4). The partition signed off in full (band-signoff-6): 27 checks pass,
@@ -85,7 +86,7 @@ Open, each with its figure in `signoff/pending` where the sign-off command judge
   stage1_sum[29] to stage2_magnitude[47]; sign-off, with revision 0.1.3, reads +0.136 ns there. The partition's hold
   stage had repaired it to +0.007 ns on the eco stage's extraction, and its reroute took the gain back. Three rounds of
   `flow/setup_eco.tcl` on a copy of band-route-5 reached +0.045 ns setup and +0.060 ns hold on their own extraction
-  (`runs/band_setup_eco_1.rst`); it is not yet a flow stage, and the layouts signed off here predate it.
+  (`runs/band_setup_eco_1.rst`); it is now the flow's setup_eco stage, and the layouts signed off here predate it.
 - Top: its size, 36,918 cells against 30,000.
 - Partition utilization is 53.93% at sign-off with every register kept apart, above the 52% that the outline was sized
   for; after placement it is 51.59%.
