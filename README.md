@@ -88,6 +88,8 @@ Open, each with its figure in `signoff/pending` where the sign-off command judge
   `flow/setup_eco.tcl` on a copy of band-route-5 reached +0.045 ns setup and +0.060 ns hold on their own extraction
   (`runs/band_setup_eco_1.rst`); it is now the flow's setup_eco stage, and the layouts signed off here predate it.
 - Top: its size, 36,918 cells against 30,000.
+- The flow's stage hashes include the generated kit file, which names the checkout's own folder, so a build folder
+  used from another checkout runs again from synthesis.
 - Partition utilization is 53.93% at sign-off with every register kept apart, above the 52% that the outline was sized
   for; after placement it is 51.59%.
 - Pre-route RC is far from extraction on most nets, before and after the layer RC fit (`runs/layer_rc_fit.rst`).
