@@ -98,8 +98,21 @@ second round run with the round script alone gave::
 
 The stage's first run read its round result in seconds rather than ns and
 stopped after one round; the second round was therefore run by hand with
-the corrected script. The stage has not yet run whole, and neither finish,
-the abstract nor sign-off has been run on its result.
+the corrected script. With the correction (commit ``3fc1f66``) the stage
+then ran whole under ``make csm_band-abstract`` on 8 threads, in a build
+folder copied from band-route-5, with every earlier stage up to date, and
+repeated the same rounds exactly (band-route-6)::
+
+    setup_eco: round 1 from 7_3_hold, setup -0.018 ns, hold 0.060 ns
+    setup_eco: round 2 from 7_4_setup_eco, setup 0.037 ns, hold 0.060 ns
+    run_stage: csm_band setup_eco done in 2275 s
+    run_stage: csm_band finish done in 75 s
+    run_stage: csm_band abstract done in 124 s
+
+Its summary reads 1,242,345 um2 (54%) and 64,250 instances, and the
+abstract's partition clock latency is unchanged (slow 1.861 ns, fast
+0.750 ns). Sign-off has not been run on band-route-6, and the top has not
+been rebuilt on its abstract.
 
 What Failed or Went Unchecked
 =============================

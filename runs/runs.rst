@@ -528,6 +528,17 @@ it differs from the RTL commit.
      - 64,250
      - d45d2d5 (flow 8b7e7f9, flow/setup_eco.tcl)
      - yes
+   * - band-route-6
+     - setup_eco stage, finish and abstract on band-route-5's hold stage
+     - +0.037
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 54% (1,242,345 um2)
+     - 64,250
+     - d45d2d5 (flow 3fc1f66)
+     - no
 
 Records
 =======

@@ -86,7 +86,8 @@ Open, each with its figure in `signoff/pending` where the sign-off command judge
   stage1_sum[29] to stage2_magnitude[47]; sign-off, with revision 0.1.3, reads +0.136 ns there. The partition's hold
   stage had repaired it to +0.007 ns on the eco stage's extraction, and its reroute took the gain back. Three rounds of
   `flow/setup_eco.tcl` on a copy of band-route-5 reached +0.045 ns setup and +0.060 ns hold on their own extraction
-  (`runs/band_setup_eco_1.rst`); it is now the flow's setup_eco stage, and the layouts signed off here predate it.
+  (`runs/band_setup_eco_1.rst`); it is now the flow's setup_eco stage, which took the partition to +0.037 ns in two
+  rounds under make (band-route-6, not yet signed off), and the layouts signed off here predate it.
 - Top: its size, 36,918 cells against 30,000.
 - The flow's stage hashes include the generated kit file, which names the checkout's own folder, so a build folder
   used from another checkout runs again from synthesis.
