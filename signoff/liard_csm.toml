@@ -145,3 +145,10 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
+
+# The kit's extra rules are left out at this level, as a release run of a
+# block over 10,000 cells leaves them out. On top-signoff-6 the flat GDS
+# (four partitions) had one extra deck still running after five hours. Each
+# partition's own run keeps them, on the same partition GDS.
+[decks]
+extra_rules = false
