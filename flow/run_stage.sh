@@ -81,7 +81,9 @@ if [ "$stage" != synth ]; then
   done
 fi
 
-hash=$(cat "${inputs[@]}" | sha256sum | cut -d' ' -f1)
+# The kit file names the checkout's folder; hash the content without it, so
+# that a build folder serves any checkout of the same commit.
+hash=$(cat "${inputs[@]}" | sed "s|$root|<root>|g" | sha256sum | cut -d' ' -f1)
 if [ -f "$out/$stage.hash" ] && [ "$(cat "$out/$stage.hash")" = "$hash" ] && [ -e "$out/$output" ]; then
   echo "run_stage: $level $stage is up to date"
   exit 0
