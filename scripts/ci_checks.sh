@@ -6,27 +6,44 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-export THREADS=${THREADS:-8}
 mkdir -p build/ci
 
-passed=0
-failed=0
-failures=()
+# Three lanes run side by side, each with its share of the cores.
+cores=$(nproc)
+share=$(( cores / 3 > 2 ? cores / 3 : 2 ))
+export THREADS=${THREADS:-$share}
+rm -f build/ci/*.status
 
+# A step records its exit status and time; the summary reads them in order.
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start
   start=$(date +%s)
+  "$@" > "$log" 2>&1
+  echo "$? $(( $(date +%s) - start ))" > "build/ci/$name.status"
+}
+
+report() {
+  local name=$1
+  local log=build/ci/$name.log
+  local status seconds
   echo "== $name"
-  if "$@" > "$log" 2>&1; then
+  if [ ! -f "build/ci/$name.status" ]; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL: the step left no status"
+    return
+  fi
+  read -r status seconds < "build/ci/$name.status"
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "   pass ($(( $(date +%s) - start )) s)"
+    echo "   pass ($seconds s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "   FAIL ($(( $(date +%s) - start )) s), last lines of $log:"
+    echo "   FAIL ($seconds s), last lines of $log:"
     tail -25 "$log" | sed 's/^/   | /'
   fi
 }
@@ -50,50 +67,60 @@ synth_top() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench, mutants
+# Lane 1 and 2: lock, design, bench, coverage, mutants of each level
 # ----------------------------------------------------------------------------
-step signoff_function_csm_band signoff_step build/ci/function_csm_band \
-  run signoff/csm_band.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_csm_band
-step signoff_function_liard_csm signoff_step build/ci/function_liard_csm \
-  run signoff/liard_csm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_liard_csm
+function_lane() {
+  local level=$1
+  step signoff_function_$level signoff_step build/ci/function_$level \
+    run signoff/$level.toml -j "$share" --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_function_$level
+}
 
 # ----------------------------------------------------------------------------
-# Flow slice: partition through global placement, top synthesis
-# ----------------------------------------------------------------------------
-step flow_csm_band make flow-ci
-step synth_liard_csm synth_top
-
-# ----------------------------------------------------------------------------
-# Early sign-off on what was placed or synthesized
-# ----------------------------------------------------------------------------
-step early_csm_band signoff_step build/ci/early_csm_band \
-  run signoff/csm_band.toml --early build/csm_band/5_1_gplace.odb --out build/signoff/ci_early_csm_band
-step early_liard_csm signoff_step build/ci/early_liard_csm \
-  run signoff/liard_csm.toml --early build/ci/liard_csm/1_synth.v --out build/signoff/ci_early_liard_csm
-
-# ----------------------------------------------------------------------------
-# Floorplan and scan targets
-# ----------------------------------------------------------------------------
-step floorplan_check scripts/check_floorplan.sh csm_band build/csm_band/5_1_gplace.odb
-step floorplan_check_fails_on_fault scripts/check_floorplan.sh --self-test csm_band build/csm_band/5_1_gplace.odb
-
-# ----------------------------------------------------------------------------
-# Project checks, each seen to fail on its planted fault
+# Lane 3: flow slice, early sign-off, floorplan targets, project checks
 # ----------------------------------------------------------------------------
 # The channel and flat-timing checks need the placed top, which CI does
 # not build; they run in make signoff.
-step clock_interfaces_self_test python3 scripts/clock_interfaces.py --self-test
-step current_density_self_test python3 scripts/current_density.py --self-test
-step rc_correlation_self_test scripts/rc_correlation.sh --self-test
-step fit_layer_rc_self_test python3 scripts/fit_layer_rc.py --self-test
-step wns_drift_self_test python3 scripts/wns_drift.py --self-test
-step strict_antenna_self_test scripts/strict_antenna.sh --self-test
+flow_lane() {
+  step flow_csm_band make flow-ci
+  step synth_liard_csm synth_top
+
+  step early_csm_band signoff_step build/ci/early_csm_band \
+    run signoff/csm_band.toml -j "$share" --early build/csm_band/5_1_gplace.odb --out build/signoff/ci_early_csm_band
+  step early_liard_csm signoff_step build/ci/early_liard_csm \
+    run signoff/liard_csm.toml -j "$share" --early build/ci/liard_csm/1_synth.v --out build/signoff/ci_early_liard_csm
+
+  step floorplan_check scripts/check_floorplan.sh csm_band build/csm_band/5_1_gplace.odb
+  step floorplan_check_fails_on_fault scripts/check_floorplan.sh --self-test csm_band build/csm_band/5_1_gplace.odb
+
+  step clock_interfaces_self_test python3 scripts/clock_interfaces.py --self-test
+  step current_density_self_test python3 scripts/current_density.py --self-test
+  step rc_correlation_self_test scripts/rc_correlation.sh --self-test
+  step fit_layer_rc_self_test python3 scripts/fit_layer_rc.py --self-test
+  step wns_drift_self_test python3 scripts/wns_drift.py --self-test
+  step strict_antenna_self_test scripts/strict_antenna.sh --self-test
+
+  step lint scripts/lint.sh
+  step unit_benches scripts/unit_tests.sh
+}
+
+function_lane csm_band &
+function_lane liard_csm &
+flow_lane &
+wait
 
 # ----------------------------------------------------------------------------
-# Lint and unit benches
+# Summary in a fixed order
 # ----------------------------------------------------------------------------
-step lint scripts/lint.sh
-step unit_benches scripts/unit_tests.sh
+passed=0
+failed=0
+failures=()
+for name in signoff_function_csm_band signoff_function_liard_csm flow_csm_band synth_liard_csm \
+            early_csm_band early_liard_csm floorplan_check floorplan_check_fails_on_fault \
+            clock_interfaces_self_test current_density_self_test rc_correlation_self_test \
+            fit_layer_rc_self_test wns_drift_self_test strict_antenna_self_test lint unit_benches; do
+  report "$name"
+done
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
