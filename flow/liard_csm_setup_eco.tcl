@@ -28,6 +28,7 @@ set weak_masters {sg13g2_buf_1 sg13g2_buf_2}
 set strong       [[ord::get_db] findMaster $::kit(clock_root)]
 
 set before [cell_states]
+global_route -start_incremental
 set resized {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $weak_masters} {
@@ -46,12 +47,11 @@ puts "clock_eco: [llength $resized] clock repeaters sized up"
 # ----------------------------------------------------------------------------
 # Legalize and reroute
 # ----------------------------------------------------------------------------
-if {[llength $resized] > 0} {
-  global_route -start_incremental
-  legalize_changed $before
-  lassign [unroute_changed $before {}] nets cells
-  puts "clock_eco: $nets nets of changed cells rerouted"
-  global_route -end_incremental
+legalize_changed $before
+lassign [unroute_changed $before {}] nets cells
+puts "clock_eco: $nets nets of changed cells rerouted"
+global_route -end_incremental
+if {$nets > 0} {
   set markers [route_changed $out_dir/reports/7_4_setup_eco.drc $out_dir/reports/7_4_setup_eco.antenna]
   puts "clock_eco: $markers router violations"
 }
