@@ -539,6 +539,50 @@ it differs from the RTL commit.
      - 64,250
      - d45d2d5 (flow 3fc1f66)
      - no
+   * - band-signoff-7
+     - sign-off on band-route-6, OPEN on mutants
+     - +0.306
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 53.94%
+     - 48,764 logic cells
+     - d45d2d5 (flow 3fc1f66)
+     - no
+   * - top-route-5
+     - top on band-route-6 to GDS, clock repeater step
+     - +0.316 (functional, setup_eco)
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - n/a
+     - 48,898
+     - d45d2d5 (flow 0ea5be6)
+     - no
+   * - top-signoff-7
+     - sign-off on top-route-5 before the clock repeater step, FAIL on port skew
+     - +0.652
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - n/a
+     - 36,918 logic cells
+     - d45d2d5 (flow 2190f60)
+     - no
+   * - top-signoff-8
+     - sign-off on top-route-5
+     - +0.652
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - n/a
+     - 36,918 logic cells
+     - d45d2d5 (flow 0ea5be6)
+     - no
 
 Records
 =======
@@ -595,21 +639,26 @@ Each run that decided something has a short record, listed below.
      - Flow timing against sign-off timing: cell Liberty revisions
    * - `band_setup_eco_1.rst <band_setup_eco_1.rst>`_
      - Setup rounds on a copy of the routed partition (trial)
+   * - `band_route_6.rst <band_route_6.rst>`_
+     - Partition setup rounds under make, seventh sign-off
+   * - `top_route_5.rst <top_route_5.rst>`_
+     - Top on band-route-6, clock repeater step, seventh and eighth
+       sign-off
 
-The sign-off logs of the last runs are excerpted in ``band_signoff_6.txt``
-and ``top_signoff_6.txt`` (earlier ``band_signoff_5.txt``,
-``top_signoff_5.txt``, ``band_signoff_4.txt``,
-``band_signoff_2.txt`` and ``top_signoff_1.txt``), and flat timing across
-the levels in ``flat_timing_4.txt`` (earlier ``flat_timing_3.txt``,
-``flat_timing_2.txt`` and ``flat_timing_1.txt``); the mutants of the
-partition's current bench are in ``band_mutants_7.txt``;
-placement excerpts are in ``band_place_5.txt`` and ``top_place_6.txt``
-(written by ``scripts/run_excerpt.sh``), earlier ones in
-``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made with
-``--record`` write their figures to ``signoff.csv``, one row per run. The
-pictures of the finished layouts are ``csm_band_final.png`` (band-route-5)
-and ``liard_csm_final.png`` (top-route-4), and of the placements
-``csm_band_placed.png`` (band-route-5) and
-``liard_csm_placed.png`` (top-route-4). In the pictures, registers are red, loop-slice
+The sign-off logs of the last runs are excerpted in ``band_signoff_7.txt``,
+and ``top_signoff_7.txt`` (earlier
+``band_signoff_6.txt``, ``top_signoff_6.txt``, ``band_signoff_5.txt``,
+``top_signoff_5.txt``, ``band_signoff_4.txt``, ``band_signoff_2.txt`` and
+``top_signoff_1.txt``), and flat timing across the levels in
+``flat_timing_5.txt`` (earlier ``flat_timing_4.txt`` to
+``flat_timing_1.txt``); the mutants of the partition's current bench are
+in ``band_mutants_7.txt``; placement excerpts are in ``band_place_5.txt``
+and ``top_place_6.txt`` (written by ``scripts/run_excerpt.sh``), earlier
+ones in ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made
+with ``--record`` write their figures to ``signoff.csv``, one row per
+run. The pictures of the finished layouts are ``csm_band_final.png``
+(band-route-6) and ``liard_csm_final.png`` (top-route-5), and of the
+placements ``csm_band_placed.png`` (band-route-5) and
+``liard_csm_placed.png`` (top-route-5). In the pictures, registers are red, loop-slice
 registers purple, buffers and inverters orange, other logic grey, SRAMs
 blue and clock gates green.
