@@ -15,36 +15,37 @@ project checks](doc/project_checks.rst).
 ## Targets and results
 
 The table below holds the specification's targets against what has been measured. Partition figures are from sign-off
-run band-signoff-6 on the partition of run band-route-5 (RTL of commit d45d2d5, flow of commit 8b7e7f9). Top figures
-are from run top-route-4 and its sign-off run top-signoff-6 (same RTL and flow). Timing is sign-off's: slow corner with
-maximum RC for setup and fast corner with minimum RC for hold, 5% OCV, 0.26 ns setup uncertainty, propagated clocks.
-Bench figures are from the workload run of `liard_csm_tb`. Nothing here is signed off: see Status.
+run band-signoff-7 on the partition of run band-route-6 (RTL of commit d45d2d5, flow of commit 2190f60). Top figures
+are from run top-route-5 and its sign-off run top-signoff-8 (same RTL, flow of commit b5e1675). Timing is sign-off's:
+slow corner with maximum RC for setup and fast corner with minimum RC for hold, 5% OCV, 0.26 ns setup uncertainty,
+propagated clocks. Bench figures are from the workload run of `liard_csm_tb`. Nothing here is signed off: see Status.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| clk_core at slow, 1.08 V, 125 C | 115.2 MHz (8.68 ns) | partition setup +0.136 ns, hold +0.066 ns; top setup +0.444 ns, hold +0.088 ns with the partition's views, every corner and both modes met. Flat across the levels with the installed kit's newer cell Liberty: setup -0.155 ns at slow inside each partition (not met), hold +0.056 ns at fast, partition boundaries at least +0.866 ns setup and +0.122 ns hold | band-signoff-6, top-signoff-6, `scripts/flat_timing.sh` in `runs/flat_timing_4.txt` |
-| Setup and hold uncertainty | 0.26 ns, 50 ps | in both levels' SDC; sign-off's sdc check passes | band-signoff-6, top-signoff-6 |
-| APB clock | 50 MHz, asynchronous | pclk paths met; crossings listed and passing | top-signoff-6 (crossings after commit 9aadc8c) |
-| Modes | functional and scan shift at 25 MHz | both modes timed at three corners at both levels | band-signoff-6, top-signoff-6 |
+| clk_core at slow, 1.08 V, 125 C | 115.2 MHz (8.68 ns) | partition setup +0.306 ns, hold +0.066 ns; top setup +0.652 ns, hold +0.086 ns with the partition's views, every corner and both modes met. Flat across the levels with the installed kit's newer cell Liberty: setup +0.037 ns at slow, hold +0.056 ns at fast, partition boundaries at least +0.875 ns setup and +0.117 ns hold | band-signoff-7, top-signoff-8, `scripts/flat_timing.sh` in `runs/flat_timing_5.txt` (on top-signoff-7) |
+| Setup and hold uncertainty | 0.26 ns, 50 ps | in both levels' SDC; sign-off's sdc check passes | band-signoff-7, top-signoff-8 |
+| APB clock | 50 MHz, asynchronous | pclk paths met; crossings listed and passing | top-signoff-8 |
+| Modes | functional and scan shift at 25 MHz | both modes timed at three corners at both levels | band-signoff-7, top-signoff-8 |
 | Full scan, clock gating | every register scanned | every register a scan flop; 4 chains per partition and 4 at the top (20 in all), flushed end to end; clock gates as wrapper cells | `make gate-sims` |
-| Port budgets | 3.5 ns band in, 3.9 ns gain out, 10 ns APB | in the SDC; met | band-signoff-6, top-signoff-6 |
-| Slot cycles (FIGURE slot_cycles) | at most 60 | 48 | bench workload run, band-signoff-6 |
-| Gain latency (FIGURE gain_latency) | at most 12 clocks | 10 | bench workload run, band-signoff-6 |
-| Partition utilization | 52% at RTL freeze | 51.59% after placement (placed cells and SRAMs over a 1,813.44 x 1,270.08 um core), 53.93% at sign-off after the tree and repair | band-route-5, band-signoff-6 |
+| Port budgets | 3.5 ns band in, 3.9 ns gain out, 10 ns APB | in the SDC; met | band-signoff-7, top-signoff-8 |
+| Slot cycles (FIGURE slot_cycles) | at most 60 | 48 | bench workload run, band-signoff-7 |
+| Gain latency (FIGURE gain_latency) | at most 12 clocks | 10 | bench workload run, band-signoff-7 |
+| Partition utilization | 52% at RTL freeze | 51.59% after placement (placed cells and SRAMs over a 1,813.44 x 1,270.08 um core, band-route-5), 53.94% at sign-off after the tree and repair | band-route-5, band-signoff-7 |
 | Channels between partitions | at most 30 um | 20.16 um | `scripts/check_channels.sh` |
-| Outline | about 4.5 to 1 | 7,485.12 x 1,651.86 um (4.53 to 1), 12,364,370 um2 | top-route-4 |
+| Outline | about 4.5 to 1 | 7,485.12 x 1,651.86 um (4.53 to 1), 12,364,370 um2 | top-route-5 |
+| Top clock port skew | 0.5 ns (sign-off's clocks check) | 0.340 ns, clock skew 0.653 ns, mean latency 5.189 ns | top-signoff-8 |
 | Clock arrival, partition against top registers | within 150 ps | slow +0.007 to +0.071 ns, fast +0.064 to +0.146 ns | `scripts/clock_interfaces.py` on top-route-4 |
-| SRAM clock lead (plan) | about 0.7 ns | partition 0.41 to 0.54 ns, strip 0.63 and 0.74 ns, routed, slow corner | band-route-5, top-route-4 |
-| Layers | Metal1 to TopMetal2, TopMetal2 power only | signals end at TopMetal1 | band-signoff-6 routing |
-| Cells | about 82,000 placed; 18,000 per partition, 10,000 top | 64,245 placed per partition (48,764 logic cells); 48,891 at the top (36,918 logic cells) | band-signoff-6, top-route-4, top-signoff-6 |
-| Static IR drop | 3% per rail (1.5% per level) | partition 0.091%; top passes | band-signoff-6, top-signoff-6 |
+| SRAM clock lead (plan) | about 0.7 ns | partition 0.505 to 0.544 ns, strip 0.661 and 0.675 ns, routed, slow corner | band-route-6, top-route-5 |
+| Layers | Metal1 to TopMetal2, TopMetal2 power only | signals end at TopMetal1 | band-signoff-7 routing |
+| Cells | about 82,000 placed; 18,000 per partition, 10,000 top | 64,246 placed per partition (48,764 logic cells); 48,892 at the top (36,918 logic cells) | band-signoff-7, top-signoff-8 |
+| Static IR drop | 3% per rail (1.5% per level) | partition 0.091%, top 0.149% | band-signoff-7, top-signoff-8 |
 | Grid current density | within the technology LEF's DC limits | partition worst 0.133 of the limit, top 0.203 (both Metal1) | `scripts/current_density.py` on band-signoff-6 and top-signoff-6 |
 | Pre-route RC against extraction | within 10% on 90% of nets over 100 um | partition R within 10% on 15.9%, C on 43.6% of 6,387 nets; top R on 11.3%, C on 37.1% of 6,276 nets: not met | `scripts/rc_correlation.sh` on band-signoff-6 and top-signoff-6 |
 | WNS drift to sign-off | within each stage's margin | partition: placement +0.087 ns (margin 0.35), tree +0.075 ns (0.30), global route after repair pessimistic | `scripts/wns_drift.py` on band-signoff-6 |
 | Antennas across partition edges | kit's antenna rules | top: one net, two gates inside u_band0, at a cumulative ratio of 200.3 against 200; none over the 220 allowed | `scripts/strict_antenna.sh` on top-signoff-6's GDS |
-| Power | | partition 57.08 mW on the workload | band-signoff-6 |
-| Coverage | at least 90% of lines and branches | 98.58% of lines, 97.07% of branches | band-signoff-6 |
-| DRC, LVS | clean | partition clean (the kit's KLayout decks); top LVS clean on its own run; top DRC: see `runs/top_signoff_6.txt` | band-signoff-6, top-signoff-6 |
+| Power | | partition 57.10 mW, top 273.22 mW on the workload | band-signoff-7, top-signoff-8 |
+| Coverage | at least 90% of lines and branches | partition bench 98.58% of lines, 97.07% of branches; top 98.54% and 97.31% | band-signoff-7, top-signoff-8 |
+| DRC, LVS | clean | both levels clean with the kit's KLayout decks; the top's run leaves out the kit's extra rules, which the partition's run keeps | band-signoff-7, top-signoff-8 |
 
 ## Status
 
@@ -54,49 +55,38 @@ Done:
 - The specification in `doc/`, the interface datasheet, the review table, the reference model, the test-signal
   generator, all RTL of both levels, the top-level testbench (nine runs, all passing) and ten unit benches.
 - Constraints by mode for both levels, the kit setup, and the flow from synthesis to GDS as make stages: synthesis,
-  floorplan, scan, power grid, placement, clock tree, global route, detailed route, ECO on the routed database, setup
-  and hold repair on extraction at sign-off's corners, setup rounds on the routed database until its extraction meets
-  timing (added after the layouts below were built), finish (fill, GDS and SPEF) and the abstract (LEF, one Liberty
-  view per corner written in its own session, clock latency).
-- Both levels routed to GDS at the 52% partition outline with no router violation, synthesized with every register
-  kept and none merged (band-route-5, top-route-4). The partition signed off in full (band-signoff-6): 27 checks pass,
-  rtl, DRC and LVS among them; only mutants is open.
-- The top's sign-off (top-signoff-6): rtl, timing at every corner in both modes, bench, coverage, gate-level
-  simulation, mutants (29 of 30) and the physical checks pass; size is open. See Open for its two failures.
+  floorplan, scan, power grid, placement, clock tree, global route, detailed route, ECO on the routed database, hold
+  repair on extraction at sign-off's corners, setup rounds on the routed database until its extraction meets timing
+  (with the top's clock repeater step after them), finish (fill, GDS and SPEF) and the abstract (LEF, one Liberty view
+  per corner written in its own session, clock latency).
+- Both levels routed to GDS at the 52% partition outline with no router violation (band-route-6, top-route-5). The
+  partition's sign-off (band-signoff-7) passes 27 checks, rtl, DRC and LVS among them; only mutants is open. The top's
+  sign-off (top-signoff-8) passes 28 checks; size and levels are open (`runs/top_route_5.rst`).
+- Flat timing across the levels passes at both corners in both modes (`runs/flat_timing_5.txt`).
 - Flow timing against sign-off: sign-off times cells with the flow platform's Liberty revision 0.1.3, the flow and the
-  project's scripts with the installed kit's revision 0.1.4, whose cells are 1 to 3% slower. That explains why the
-  partition's sign-off read 0.235 ns more setup slack than the flow on band-route-3 (`runs/liberty_revision.rst`). The
-  flow keeps the kit's revision, so sign-off reads every slack at least as large as the flow does.
-- The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault; coverage in CI.
+  project's scripts with the installed kit's revision 0.1.4, whose cells are 1 to 3% slower
+  (`runs/liberty_revision.rst`). The flow keeps the kit's revision, so sign-off reads every slack at least as large as
+  the flow does.
+- The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault; coverage in CI. CI runs the
+  test command in three lanes side by side; its run on commit b5e1675 passed in 782 s.
 
 Open, each with its figure in `signoff/pending` where the sign-off command judges it:
-- Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7), 23 of 30 with the earlier bench
-  in band-signoff-6, against 26. The six survivors cannot reach a partition output within the specification; the
-  reasons are in `signoff/pending` and in the specification's list of the bench's limits.
+- Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-7), against 26. The
+  six survivors cannot reach a partition output within the specification; the reasons are in `signoff/pending` and in
+  the specification's list of the bench's limits. The top's levels check stays open while the partition's run is open.
 - The testbench's runs take 135 s as sign-off measures them, over the 40 s aim. The design's evaluation takes about
   178,000 of the 188,000 instructions per clock, and filling the 512-word report queue alone takes 491,520 clocks, so
-  the bench cannot meet the aim (specification, testbench section). CI takes about an hour.
-- Top sign-off (top-signoff-6): its crossings check failed on an entry that named the slices' reset synchronizers, which
-  had matched only the merged copy of the core's; commit 9aadc8c lists the real crossing and `--only crossings` then
-  passes 9 of 9 on the same layout. Its LVS check ran before the partition's run had ended, which it needs; `--only
-  lvs` afterwards is in `runs/top_signoff_6.txt`. The levels check stays open while the partition's run is open. No
-  full top run has yet passed with both fixes in place.
-- Flat timing across the levels (`runs/flat_timing_4.txt`), which times cells with the installed kit's Liberty revision
-  0.1.4, misses setup by 0.155 ns at slow inside each partition, on the cell table multiply-add's path from
-  stage1_sum[29] to stage2_magnitude[47]; sign-off, with revision 0.1.3, reads +0.136 ns there. The partition's hold
-  stage had repaired it to +0.007 ns on the eco stage's extraction, and its reroute took the gain back. Three rounds of
-  `flow/setup_eco.tcl` on a copy of band-route-5 reached +0.045 ns setup and +0.060 ns hold on their own extraction
-  (`runs/band_setup_eco_1.rst`); it is now the flow's setup_eco stage, which took the partition to +0.037 ns in two
-  rounds under make (band-route-6, not yet signed off), and the layouts signed off here predate it.
+  the bench cannot meet the aim (specification, testbench section).
 - Top: its size, 36,918 cells against 30,000.
-- The flow's stage hashes include the generated kit file, which names the checkout's own folder, so a build folder
-  used from another checkout runs again from synthesis.
-- Partition utilization is 53.93% at sign-off with every register kept apart, above the 52% that the outline was sized
+- The top's clock repeater step after the setup rounds stands in for a fix in the tree stage, whose wire repeaters are
+  still sg13g2_buf_2.
+- Partition utilization is 53.94% at sign-off with every register kept apart, above the 52% that the outline was sized
   for; after placement it is 51.59%.
 - Pre-route RC is far from extraction on most nets, before and after the layer RC fit (`runs/layer_rc_fit.rst`).
-- The partition's SRAM pins lead the registers by 0.41 to 0.54 ns after routing, short of the plan's 0.7 ns.
+- The partition's SRAM pins lead the registers by 0.505 to 0.544 ns after routing, short of the plan's 0.7 ns.
 - Area: the partition holds about 48,800 logic cells against the 18,000 estimate (the kit has no full-adder cell and
   every flop has a reset pin).
+- The project checks were last run on the sixth sign-off runs; their figures above name those runs.
 
 ## RTL freeze
 
