@@ -1061,10 +1061,25 @@ slow and fast corners with sign-off's capacitance scaling, each in a
 session of its own, sets the partition pads again on those wires, repairs
 hold to 0.03 ns at the fast corner and reroutes the nets it touched; on
 the routed database a late partition pin delays the register tree's root
-instead of losing pads. The clock
-arrival at each partition's registers against the top's registers is
-measured by ``scripts/clock_interfaces.py`` and is held to the 150 ps of
-Section 5.1.
+instead of losing pads.
+
+The top has a step of its own after the setup rounds, which mends the
+tree twice more on the routed database. It sizes every clock buffer
+weaker than sg13g2_buf_4 up to the root's sg13g2_buf_8, since one
+sg13g2_buf_2 wire repeater made a gain-word register 0.502 ns later than
+the registers' mean. It then sets the partitions' registers against the
+top's registers at the slow and fast corners together. The trunk is mostly
+wire, whose delay falls less than the cells' from slow to fast, so feeds
+set at the slow corner alone left the east partition 0.154 ns late at the
+fast corner. The step measures each partition's offset at both corners
+and the delay of a pad and of a root delay buffer at both, and adds the
+root delay buffers and pads that give the smallest worst offset, when
+that gains at least 0.01 ns. It then legalizes the new and changed cells,
+reroutes their nets and extracts both corners again.
+
+The clock arrival at each partition's registers against the top's
+registers is measured by ``scripts/clock_interfaces.py`` and is held to
+the 150 ps of Section 5.1.
 
 Antennas at Partition Edges
 ---------------------------
@@ -1797,12 +1812,15 @@ are listed in the following table.
        bench holds test_mode at 0, and the scan flush simulation holds
        both resets inactive.
 
-The nine runs simulate about 1,424,000 ``clk_core`` cycles in all, and
-sign-off's bench check measured 135 s for them. This does not meet the aim
-of 40 s for all runs together, which gate-level simulation and mutation
-testing need because they repeat the runs many times, and the bench cannot
-meet it. The figures that show why are given in the following table. They
-were measured with callgrind on the hypotheses run.
+The nine runs simulate about 1,424,000 ``clk_core`` cycles in all.
+Sign-off's bench check timed them at 99 s in band-signoff-8 and 88 s in
+top-signoff-9, each run made beside a flow of 8 threads. ``make bench``
+at commit 5e078e7, with four runs at once, timed them at 57 s added up,
+28 s of it in queue_full. This does not meet the aim of 40 s for all runs
+together, which gate-level simulation and mutation testing need because
+they repeat the runs many times. The figures that show why are given in
+the following table. They were measured with callgrind on the hypotheses
+run.
 
 .. list-table::
    :header-rows: 1
@@ -1828,8 +1846,8 @@ bench waits by delay and by strobe count rather than clock by clock, and
 pclk runs throughout, since stopping it gained too little to change how
 the APB side is clocked. queue_full simulates 686,000 cycles. Filling the
 512-word queue takes 128 burst summaries, each at the end of a window of at
-least 1,024 strobes, which is 491,520 cycles at the full strobe rate, and
-these alone take more than 40 s. The other runs are mostly SSB rounds,
+least 1,024 strobes, which is 491,520 cycles at the full strobe rate, or
+about 20 s of the 28 s that queue_full took in ``make bench`` above. The other runs are mostly SSB rounds,
 each about 37,000 cycles from the lead-in to the cell table, which the
 design's detection latency fixes.
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # liard_csm_setup_eco.tcl
-# Top clock repeaters sized up after the setup rounds
+# Top clock repeaters and partition feeds after setup rounds
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -43,6 +43,126 @@ foreach inst [$block getInsts] {
   lappend resized $inst
 }
 puts "clock_eco: [llength $resized] clock repeaters sized up"
+
+# ----------------------------------------------------------------------------
+# Partition feeds at both corners
+# ----------------------------------------------------------------------------
+# The feed stages set each partition pin at the slow corner only. The
+# trunk is mostly wire, whose delay falls less than the cells' from slow
+# to fast, so on top-route-6 the east partition, with the fewest pads,
+# clocked its registers 0.154 ns after the top's mean at the fast corner
+# (0.007 ns at slow), over the 150 ps of the clock plan. Here the offsets
+# are set at both corners together: root delay buffers move every
+# partition earlier against the top, pads move one partition later, and
+# the counts with the smallest worst offset are taken. Pads are only
+# added, since removing one on a routed database stopped the incremental
+# global route (GRT-0703).
+proc corner_arrivals {pin_name} {
+  get_property [get_pins $pin_name] arrival_max_rise
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  return [list [expr {[dict get $found clk_core slow] * 1e9}] [expr {[dict get $found clk_core fast] * 1e9}]]
+}
+
+proc cell_delays {pattern} {
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    lassign [corner_arrivals [$inst getName]/A] input_slow input_fast
+    lassign [corner_arrivals [$inst getName]/X] output_slow output_fast
+    set slow [expr {$slow + $output_slow - $input_slow}]
+    set fast [expr {$fast + $output_fast - $input_fast}]
+    incr count
+  }
+  return [list [expr {$slow / $count}] [expr {$fast / $count}] $count]
+}
+
+proc feed_offsets {feed_pins leads} {
+  set means [list [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+  set offsets {}
+  foreach pin $feed_pins {
+    lassign $pin inst_name pin_name
+    lassign [corner_arrivals $inst_name/$pin_name] slow fast
+    lappend offsets [list [expr {$slow + [lindex $leads 0] - [lindex $means 0]}] \
+                          [expr {$fast + [lindex $leads 1] - [lindex $means 1]}]]
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  set worst 0.0
+  foreach offset $offsets {
+    foreach value $offset {
+      set worst [expr {max($worst, abs($value))}]
+    }
+  }
+  return $worst
+}
+
+set feed_pins [partition_clock_pins $hardened $root_dir]
+set leads {}
+foreach corner {slow fast} {
+  set handle [open $root_dir/build/csm_band/abstract/csm_band_clock_$corner.txt]
+  lappend leads [lindex [read $handle] 1]
+  close $handle
+}
+set offsets [feed_offsets $feed_pins $leads]
+lassign [cell_delays clock_pad_*]        pad_slow  pad_fast  pad_count
+lassign [cell_delays clock_root_delay_*] root_slow root_fast root_count
+puts [format "feed_balance: pad %.3f / %.3f ns over %d, root delay %.3f / %.3f ns over %d (slow / fast)" \
+  $pad_slow $pad_fast $pad_count $root_slow $root_fast $root_count]
+foreach pin $feed_pins offset $offsets {
+  puts [format "feed_balance: %s offset slow %+.3f fast %+.3f ns" [lindex $pin 0] {*}$offset]
+}
+
+set best_worst [worst_offset $offsets]
+set best_roots 0
+set best_pads  [lrepeat [llength $feed_pins] 0]
+for {set roots 1} {$roots <= 3} {incr roots} {
+  set pads  {}
+  set worst 0.0
+  foreach offset $offsets {
+    lassign $offset slow fast
+    set chosen 0
+    set chosen_worst 1e9
+    for {set count 0} {$count <= 4} {incr count} {
+      set value [expr {max(abs($slow - $roots * $root_slow + $count * $pad_slow),
+                           abs($fast - $roots * $root_fast + $count * $pad_fast))}]
+      if {$value < $chosen_worst - 1e-6} {
+        set chosen $count
+        set chosen_worst $value
+      }
+    }
+    lappend pads $chosen
+    set worst [expr {max($worst, $chosen_worst)}]
+  }
+  if {$worst < $best_worst - 0.010} {
+    set best_worst $worst
+    set best_roots $roots
+    set best_pads  $pads
+  }
+}
+puts [format "feed_balance: worst offset %.3f ns now, %.3f ns expected with %d root delay buffers and pads %s" \
+  [worst_offset $offsets] $best_worst $best_roots $best_pads]
+
+if {$best_roots > 0} {
+  delay_register_tree $best_roots $::kit(clock_root)
+  foreach pin $feed_pins count $best_pads {
+    lassign $pin inst_name pin_name
+    lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found pin_x pin_y
+    set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 20.0}]]
+    for {set added 0} {$added < $count} {incr added} {
+      set name clock_pad_[clock_pad_next]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [[feed_pin_net $inst_name/$pin_name] getName] \
+        -load_pins [get_pins $inst_name/$pin_name] -location $location \
+        -buffer_name $name -net_name ${name}_net
+      [feed_pin_net $inst_name/$pin_name] setSigType CLOCK
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Legalize and reroute
