@@ -178,7 +178,7 @@ The findings of the architecture review are given in the following table.
        registered at its pins.
      - placed and routed timing at both corners, with the SRAM clock
        arrivals reported
-     - run, partly met: band-route-3 clocks the partition's SRAMs 0.64 to 0.68 ns early at the slow corner after the tree and 0.45 to 0.66 ns after routing and repair, short of 0.7 ns; routed timing at every corner is judged by sign-off's slack check (band-signoff-5)
+     - run, partly met: band-route-7 clocks the partition's SRAMs 0.505 to 0.544 ns early at the slow corner after routing and repair, short of 0.7 ns, and top-route-7 the strip's SRAMs 0.661 and 0.675 ns early; routed timing at every corner passes sign-off's slack check (band-signoff-8, top-signoff-10)
    * - SSS copy deadline misstated
      - A symbol starting at S is overwritten at S + 256, so the copy
        window is S + 127 to S + 255, and at 48-clock slots the copy takes

@@ -627,6 +627,28 @@ it differs from the RTL commit.
      - 36,918 logic cells
      - d45d2d5 (flow b5e1675)
      - no
+   * - top-route-7
+     - top-route-6's setup_eco stage again, partition feeds set at both corners
+     - +0.210 (functional, setup_eco)
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - n/a
+     - 48,901
+     - d45d2d5 (flow ff4e81b)
+     - no
+   * - top-signoff-10
+     - sign-off on top-route-7, OPEN on size and levels
+     - +0.652
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - n/a
+     - 36,918 logic cells
+     - d45d2d5 (flow ff4e81b)
+     - no
 
 Records
 =======
@@ -690,21 +712,24 @@ Each run that decided something has a short record, listed below.
        sign-off
    * - `rebuild_1.rst <rebuild_1.rst>`_
      - Both levels from a clean checkout, eighth and ninth sign-off
+   * - `top_route_7.rst <top_route_7.rst>`_
+     - Partition feeds set at both corners, tenth top sign-off
 
 The sign-off logs of the last runs are excerpted in ``band_signoff_8.txt``
-and ``top_signoff_9.txt`` (earlier ``band_signoff_7.txt``,
-``top_signoff_7.txt``,
+and ``top_signoff_10.txt`` (earlier ``top_signoff_9.txt``,
+``band_signoff_7.txt``, ``top_signoff_7.txt``,
 ``band_signoff_6.txt``, ``top_signoff_6.txt``, ``band_signoff_5.txt``,
 ``top_signoff_5.txt``, ``band_signoff_4.txt``, ``band_signoff_2.txt`` and
 ``top_signoff_1.txt``), and flat timing across the levels in
-``flat_timing_6.txt`` (earlier ``flat_timing_5.txt`` to
-``flat_timing_1.txt``); the mutants of the partition's current bench are
+``flat_timing_7.txt`` (earlier ``flat_timing_6.txt`` to
+``flat_timing_1.txt``); the project checks on the last runs are in
+``project_checks_10.txt`` (earlier ``project_checks_9.txt``); the mutants of the partition's current bench are
 in ``band_mutants_7.txt``; placement excerpts are in ``band_place_5.txt``
 and ``top_place_6.txt`` (written by ``scripts/run_excerpt.sh``), earlier
 ones in ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made
 with ``--record`` write their figures to ``signoff.csv``, one row per
 level and figure, so that it holds the last recorded run of each level
-(now band-signoff-8 and top-signoff-9). The pictures of the finished layouts are ``csm_band_final.png``
+(now band-signoff-8 and top-signoff-10). The pictures of the finished layouts are ``csm_band_final.png``
 (band-route-6) and ``liard_csm_final.png`` (top-route-5), and of the
 placements ``csm_band_placed.png`` (band-route-5) and
 ``liard_csm_placed.png`` (top-route-5). In the pictures, registers are red, loop-slice

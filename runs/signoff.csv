@@ -1,21 +1,21 @@
 name,figure,value
 csm_band,bench_gain_latency,10
 csm_band,bench_slot_cycles,48
-csm_band,cell_area_um2,997697
+csm_band,cell_area_um2,997557
 csm_band,core_area_um2,2.30321e+06
 csm_band,die_area_um2,2.3704e+06
 csm_band,excepted_endpoints,0
 csm_band,exceptions,4
-csm_band,hold_slack_ns,0.065713
+csm_band,hold_slack_ns,0.065892
 csm_band,period_ns,8.68
-csm_band,power_mw,57.1006
-csm_band,setup_slack_ns,0.3062
+csm_band,power_mw,57.0782
+csm_band,setup_slack_ns,0.135719
 csm_band,synth_cells,100637
 csm_band,timed_endpoints,32564
-csm_band,wire_length_um,2.72639e+06
+csm_band,wire_length_um,2.72643e+06
 liard_csm,bench_gain_latency,10
 liard_csm,bench_slot_cycles,48
-liard_csm,cell_area_um2,725804
+liard_csm,cell_area_um2,725856
 liard_csm,core_area_um2,1.21618e+07
 liard_csm,die_area_um2,1.23644e+07
 liard_csm,excepted_endpoints,4774
@@ -23,8 +23,8 @@ liard_csm,exceptions,18
 liard_csm,hold_slack_ns,0.086301
 liard_csm,max_delays_ns,48.68
 liard_csm,period_ns,8.68
-liard_csm,power_mw,273.224
-liard_csm,setup_slack_ns,0.652167
+liard_csm,power_mw,273.244
+liard_csm,setup_slack_ns,0.652169
 liard_csm,synth_cells,46173
 liard_csm,timed_endpoints,25924
-liard_csm,wire_length_um,2.98301e+06
+liard_csm,wire_length_um,2.98305e+06
