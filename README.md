@@ -15,37 +15,39 @@ project checks](doc/project_checks.rst).
 ## Targets and results
 
 The table below holds the specification's targets against what has been measured. Partition figures are from sign-off
-run band-signoff-7 on the partition of run band-route-6 (RTL of commit d45d2d5, flow of commit 2190f60). Top figures
-are from run top-route-5 and its sign-off run top-signoff-8 (same RTL, flow of commit b5e1675). Timing is sign-off's:
+run band-signoff-8 on the partition of run band-route-7, built from a clean checkout of commit b5e1675 (RTL of commit
+d45d2d5). Top figures are from run top-route-7 and its sign-off run top-signoff-10 (same RTL, flow of commit ff4e81b).
+Project-check figures are from `scripts/project_checks.sh` on those two sign-off runs (`runs/project_checks_10.txt`).
+Timing is sign-off's:
 slow corner with maximum RC for setup and fast corner with minimum RC for hold, 5% OCV, 0.26 ns setup uncertainty,
 propagated clocks. Bench figures are from the workload run of `liard_csm_tb`. Nothing here is signed off: see Status.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| clk_core at slow, 1.08 V, 125 C | 115.2 MHz (8.68 ns) | partition setup +0.306 ns, hold +0.066 ns; top setup +0.652 ns, hold +0.086 ns with the partition's views, every corner and both modes met. Flat across the levels with the installed kit's newer cell Liberty: setup +0.037 ns at slow, hold +0.056 ns at fast, partition boundaries at least +0.875 ns setup and +0.117 ns hold | band-signoff-7, top-signoff-8, `scripts/flat_timing.sh` in `runs/flat_timing_5.txt` (on top-signoff-7) |
-| Setup and hold uncertainty | 0.26 ns, 50 ps | in both levels' SDC; sign-off's sdc check passes | band-signoff-7, top-signoff-8 |
-| APB clock | 50 MHz, asynchronous | pclk paths met; crossings listed and passing | top-signoff-8 |
-| Modes | functional and scan shift at 25 MHz | both modes timed at three corners at both levels | band-signoff-7, top-signoff-8 |
+| clk_core at slow, 1.08 V, 125 C | 115.2 MHz (8.68 ns) | partition setup +0.306 ns, hold +0.066 ns; top setup +0.652 ns, hold +0.086 ns with the partition's views, every corner and both modes met. Flat across the levels with the installed kit's newer cell Liberty: setup +0.037 ns at slow, hold +0.056 ns at fast, partition boundaries at least +0.807 ns setup and +0.101 ns hold | band-signoff-8, top-signoff-10, `scripts/flat_timing.sh` in `runs/flat_timing_7.txt` |
+| Setup and hold uncertainty | 0.26 ns, 50 ps | in both levels' SDC; sign-off's sdc check passes | band-signoff-8, top-signoff-10 |
+| APB clock | 50 MHz, asynchronous | pclk paths met; crossings listed and passing | top-signoff-10 |
+| Modes | functional and scan shift at 25 MHz | both modes timed at three corners at both levels | band-signoff-8, top-signoff-10 |
 | Full scan, clock gating | every register scanned | every register a scan flop; 4 chains per partition and 4 at the top (20 in all), flushed end to end; clock gates as wrapper cells | `make gate-sims` |
-| Port budgets | 3.5 ns band in, 3.9 ns gain out, 10 ns APB | in the SDC; met | band-signoff-7, top-signoff-8 |
-| Slot cycles (FIGURE slot_cycles) | at most 60 | 48 | bench workload run, band-signoff-7 |
-| Gain latency (FIGURE gain_latency) | at most 12 clocks | 10 | bench workload run, band-signoff-7 |
-| Partition utilization | 52% at RTL freeze | 51.59% after placement (placed cells and SRAMs over a 1,813.44 x 1,270.08 um core, band-route-5), 53.94% at sign-off after the tree and repair | band-route-5, band-signoff-7 |
+| Port budgets | 3.5 ns band in, 3.9 ns gain out, 10 ns APB | in the SDC; met | band-signoff-8, top-signoff-10 |
+| Slot cycles (FIGURE slot_cycles) | at most 60 | 48 | bench workload run, band-signoff-8 |
+| Gain latency (FIGURE gain_latency) | at most 12 clocks | 10 | bench workload run, band-signoff-8 |
+| Partition utilization | 52% at RTL freeze | 51.59% after placement (placed cells and SRAMs over a 1,813.44 x 1,270.08 um core, band-route-5), 53.94% at sign-off after the tree and repair | band-route-5, band-signoff-8 |
 | Channels between partitions | at most 30 um | 20.16 um | `scripts/check_channels.sh` |
-| Outline | about 4.5 to 1 | 7,485.12 x 1,651.86 um (4.53 to 1), 12,364,370 um2 | top-route-5 |
-| Top clock port skew | 0.5 ns (sign-off's clocks check) | 0.340 ns, clock skew 0.653 ns, mean latency 5.189 ns | top-signoff-8 |
-| Clock arrival, partition against top registers | within 150 ps | slow +0.007 to +0.071 ns, fast +0.064 to +0.146 ns | `scripts/clock_interfaces.py` on top-route-4 |
-| SRAM clock lead (plan) | about 0.7 ns | partition 0.505 to 0.544 ns, strip 0.661 and 0.675 ns, routed, slow corner | band-route-6, top-route-5 |
-| Layers | Metal1 to TopMetal2, TopMetal2 power only | signals end at TopMetal1 | band-signoff-7 routing |
-| Cells | about 82,000 placed; 18,000 per partition, 10,000 top | 64,246 placed per partition (48,764 logic cells); 48,892 at the top (36,918 logic cells) | band-signoff-7, top-signoff-8 |
-| Static IR drop | 3% per rail (1.5% per level) | partition 0.091%, top 0.149% | band-signoff-7, top-signoff-8 |
-| Grid current density | within the technology LEF's DC limits | partition worst 0.133 of the limit, top 0.203 (both Metal1) | `scripts/current_density.py` on band-signoff-6 and top-signoff-6 |
-| Pre-route RC against extraction | within 10% on 90% of nets over 100 um | partition R within 10% on 15.9%, C on 43.6% of 6,387 nets; top R on 11.3%, C on 37.1% of 6,276 nets: not met | `scripts/rc_correlation.sh` on band-signoff-6 and top-signoff-6 |
-| WNS drift to sign-off | within each stage's margin | partition: placement +0.087 ns (margin 0.35), tree +0.075 ns (0.30), global route after repair pessimistic | `scripts/wns_drift.py` on band-signoff-6 |
-| Antennas across partition edges | kit's antenna rules | top: one net, two gates inside u_band0, at a cumulative ratio of 200.3 against 200; none over the 220 allowed | `scripts/strict_antenna.sh` on top-signoff-6's GDS |
-| Power | | partition 57.10 mW, top 273.22 mW on the workload | band-signoff-7, top-signoff-8 |
-| Coverage | at least 90% of lines and branches | partition bench 98.58% of lines, 97.07% of branches; top 98.54% and 97.31% | band-signoff-7, top-signoff-8 |
-| DRC, LVS | clean | both levels clean with the kit's KLayout decks; the top's run leaves out the kit's extra rules, which the partition's run keeps | band-signoff-7, top-signoff-8 |
+| Outline | about 4.5 to 1 | 7,485.12 x 1,651.86 um (4.53 to 1), 12,364,370 um2 | top-route-7 |
+| Top clock port skew | 0.5 ns (sign-off's clocks check) | 0.340 ns, clock skew 0.653 ns, mean latency 5.307 ns | top-signoff-10 |
+| Clock arrival, partition against top registers | within 150 ps | slow -0.091 to -0.003 ns, fast +0.046 to +0.111 ns (top-route-6 before the step that sets both corners: +0.154 ns at fast, failed) | `scripts/clock_interfaces.py` on top-route-7 |
+| SRAM clock lead (plan) | about 0.7 ns | partition 0.505 to 0.544 ns, strip 0.661 and 0.675 ns, routed, slow corner | band-route-7, top-route-7 |
+| Layers | Metal1 to TopMetal2, TopMetal2 power only | signals end at TopMetal1 | band-signoff-8 routing |
+| Cells | about 82,000 placed; 18,000 per partition, 10,000 top | 64,246 placed per partition (48,764 logic cells); 48,895 at the top (36,918 logic cells) | band-signoff-8, top-signoff-10 |
+| Static IR drop | 3% per rail (1.5% per level) | partition 0.091%, top 0.149% | band-signoff-8, top-signoff-10 |
+| Grid current density | within the technology LEF's DC limits | partition worst 0.133 of the limit, top 0.189 (both Metal1) | `scripts/current_density.py` |
+| Pre-route RC against extraction | within 10% on 90% of nets over 100 um | partition R within 10% on 15.9%, C on 43.5% of 6,387 nets; top R on 10.8%, C on 36.7% of 6,339 nets: not met | `scripts/rc_correlation.sh` |
+| WNS drift to sign-off | within each stage's margin | partition: placement -0.083 ns (margin 0.35), tree -0.095 ns (0.30), global route after repair pessimistic; top: placement -0.234 ns, tree and global route pessimistic | `scripts/wns_drift.py` |
+| Antennas across partition edges | kit's antenna rules | top: 4 markers on TopMetal1 and TopMetal2 at (49.98, 318 to 321) um, inside u_band0, at a cumulative ratio of 200.4 against 200; none over the 220 allowed | `scripts/strict_antenna.sh` on top-signoff-10's GDS |
+| Power | | partition 57.10 mW, top 273.24 mW on the workload | band-signoff-8, top-signoff-10 |
+| Coverage | at least 90% of lines and branches | partition bench 98.58% of lines, 97.07% of branches; top 98.54% and 97.31% | band-signoff-8, top-signoff-10 |
+| DRC, LVS | clean | both levels clean with the kit's KLayout decks; the top's run leaves out the kit's extra rules, which the partition's run keeps | band-signoff-8, top-signoff-10 |
 
 ## Status
 
@@ -57,36 +59,44 @@ Done:
 - Constraints by mode for both levels, the kit setup, and the flow from synthesis to GDS as make stages: synthesis,
   floorplan, scan, power grid, placement, clock tree, global route, detailed route, ECO on the routed database, hold
   repair on extraction at sign-off's corners, setup rounds on the routed database until its extraction meets timing
-  (with the top's clock repeater step after them), finish (fill, GDS and SPEF) and the abstract (LEF, one Liberty view
-  per corner written in its own session, clock latency).
-- Both levels routed to GDS at the 52% partition outline with no router violation (band-route-6, top-route-5). The
-  partition's sign-off (band-signoff-7) passes 27 checks, rtl, DRC and LVS among them; only mutants is open. The top's
-  sign-off (top-signoff-8) passes 28 checks; size and levels are open (`runs/top_route_5.rst`).
-- Flat timing across the levels passes at both corners in both modes (`runs/flat_timing_5.txt`).
+  (with the top's own step after them, which sizes weak clock repeaters and sets the partition feeds at both
+  corners), finish (fill, GDS and SPEF) and the abstract (LEF, one Liberty view per corner written in its own session,
+  clock latency).
+- Both levels rebuilt from a clean checkout of commit b5e1675 with an empty build folder (band-route-7, top-route-6,
+  `runs/rebuild_1.rst`): every stage summary and sign-off figure equals the earlier runs band-route-6 and top-route-5.
+  Both routed to GDS at the 52% partition outline with no router violation.
+- The partition's sign-off (band-signoff-8) passes 26 checks, rtl, DRC and LVS among them; only mutants is open. The
+  top's sign-off (top-signoff-10, on top-route-7) passes 27 checks; size and levels are open (`runs/top_route_7.rst`).
+  The lock check reads N/A in both, since they ran in a checkout outside the project's workspace.
+- Flat timing across the levels passes at both corners in both modes (`runs/flat_timing_7.txt`).
 - Flow timing against sign-off: sign-off times cells with the flow platform's Liberty revision 0.1.3, the flow and the
   project's scripts with the installed kit's revision 0.1.4, whose cells are 1 to 3% slower
   (`runs/liberty_revision.rst`). The flow keeps the kit's revision, so sign-off reads every slack at least as large as
   the flow does.
-- The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault; coverage in CI. CI runs the
-  test command in three lanes side by side; its run on commit b5e1675 passed in 782 s.
+- The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault: 8 of 10 pass on band-signoff-8
+  and top-signoff-10 (`runs/project_checks_10.txt`). Coverage is in CI. CI runs the test command in three lanes side by
+  side; `.ci/run` with an empty HOME at commit ff4e81b passed 16 of 16 steps in 860 s.
 
 Open, each with its figure in `signoff/pending` where the sign-off command judges it:
-- Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-7), against 26. The
+- Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-8), against 26. The
   six survivors cannot reach a partition output within the specification; the reasons are in `signoff/pending` and in
   the specification's list of the bench's limits. The top's levels check stays open while the partition's run is open.
-- The testbench's runs take 135 s as sign-off measures them, over the 40 s aim. The design's evaluation takes about
-  178,000 of the 188,000 instructions per clock, and filling the 512-word report queue alone takes 491,520 clocks, so
-  the bench cannot meet the aim (specification, testbench section).
+- The testbench's nine runs took 99 s and 88 s as sign-off timed them (band-signoff-8, top-signoff-9, each beside a
+  flow of 8 threads), and 57 s added up in `make bench` with four at once, over the 40 s aim. Filling the 512-word
+  report queue takes 491,520 clocks, about 20 s of queue_full's 28 s (specification, testbench section).
 - Top: its size, 36,918 cells against 30,000.
-- The top's clock repeater step after the setup rounds stands in for a fix in the tree stage, whose wire repeaters are
-  still sg13g2_buf_2.
+- The top's own step after the setup rounds stands in for fixes in the shared tree, eco and hold stages: their wire
+  repeaters are still sg13g2_buf_2, and they set the partition feeds at the slow corner only. Changing those stages
+  rebuilds the partition too.
+- Pre-route RC against extraction (`scripts/rc_correlation.sh`) fails at both levels, before and after the layer RC fit
+  (`runs/layer_rc_fit.rst`).
 - Partition utilization is 53.94% at sign-off with every register kept apart, above the 52% that the outline was sized
   for; after placement it is 51.59%.
-- Pre-route RC is far from extraction on most nets, before and after the layer RC fit (`runs/layer_rc_fit.rst`).
 - The partition's SRAM pins lead the registers by 0.505 to 0.544 ns after routing, short of the plan's 0.7 ns.
 - Area: the partition holds about 48,800 logic cells against the 18,000 estimate (the kit has no full-adder cell and
   every flop has a reset pin).
-- The project checks were last run on the sixth sign-off runs; their figures above name those runs.
+- top-signoff-10 ran with the step's file of commit ff4e81b less its banner line, so a build from that commit runs the
+  top's setup_eco stage again; the top's GDS was not compared byte for byte across the rebuild.
 
 ## RTL freeze
 
@@ -109,7 +119,7 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command that CI runs: sign-off function checks with coverage and mutants on both levels, the partition flow through global placement with its checks, early sign-off of both levels, the floorplan check and its self-test, the project checks' self-tests, lint and the unit benches. It ends with `N passed, N failed`. |
-| `make csm_band-finish` | The partition from RTL to GDS (about two hours on 8 threads). |
+| `make csm_band-finish` | The partition from RTL to GDS (3,400 s on 8 threads in band-route-7; the top took another 3,500 s). |
 | `make liard_csm-finish` | The partition, its abstract, then the top to GDS. |
 | `make signoff` | Both levels to GDS, the sign-off command on each level, then `scripts/project_checks.sh`. |
 | `make handoff` | The hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and SDC. |
