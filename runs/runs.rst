@@ -649,6 +649,17 @@ it differs from the RTL commit.
      - 36,918 logic cells
      - d45d2d5 (flow ff4e81b)
      - no
+   * - top-signoff-11
+     - sign-off on top-route-7's last stages built again from 9798b33, same figures
+     - +0.652
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - n/a
+     - 36,918 logic cells
+     - d45d2d5 (flow 9798b33)
+     - no
 
 Records
 =======
@@ -716,7 +727,8 @@ Each run that decided something has a short record, listed below.
      - Partition feeds set at both corners, tenth top sign-off
 
 The sign-off logs of the last runs are excerpted in ``band_signoff_8.txt``
-and ``top_signoff_10.txt`` (earlier ``top_signoff_9.txt``,
+and ``top_signoff_11.txt`` (earlier ``top_signoff_10.txt``,
+``top_signoff_9.txt``,
 ``band_signoff_7.txt``, ``top_signoff_7.txt``,
 ``band_signoff_6.txt``, ``top_signoff_6.txt``, ``band_signoff_5.txt``,
 ``top_signoff_5.txt``, ``band_signoff_4.txt``, ``band_signoff_2.txt`` and
@@ -729,7 +741,7 @@ and ``top_place_6.txt`` (written by ``scripts/run_excerpt.sh``), earlier
 ones in ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made
 with ``--record`` write their figures to ``signoff.csv``, one row per
 level and figure, so that it holds the last recorded run of each level
-(now band-signoff-8 and top-signoff-10). The pictures of the finished layouts are ``csm_band_final.png``
+(now band-signoff-8 and top-signoff-11). The pictures of the finished layouts are ``csm_band_final.png``
 (band-route-6) and ``liard_csm_final.png`` (top-route-5), and of the
 placements ``csm_band_placed.png`` (band-route-5) and
 ``liard_csm_placed.png`` (top-route-5). In the pictures, registers are red, loop-slice

@@ -82,6 +82,15 @@ The project checks on band-signoff-8 and top-signoff-10 passed 8 of 10
 steps (``runs/project_checks_10.txt``); only rc_correlation fails, at
 both levels, as before.
 
+The run's step file lacked the banner line of commit ``ff4e81b``, so the
+setup_eco, finish and abstract stages were run once more from commit
+``9798b33``, whose flow equals ``ff4e81b``. The netlist and the three
+Liberty views came out byte for byte the same; the GDS and the SPEF carry
+the date they were written, so they were not compared byte for byte. Its
+sign-off, top-signoff-11 (``runs/top_signoff_11.txt``), gave the same
+verdict, the same checks and the same recorded figures in
+``signoff.csv``. ``make handoff`` then wrote the views of both levels.
+
 Stage times on 8 threads: setup_eco with the step 803 s, finish 41 s,
 abstract 57 s; sign-off 1,246 s on 8 cores.
 
@@ -136,8 +145,6 @@ What Failed or Went Unchecked
   the step after the setup rounds corrects them. Setting them at both
   corners in the shared tree, eco and hold stages would rebuild the
   partition as well, and was not done.
-- The step's file in the run lacked the banner line of commit
-  ``ff4e81b``; a build from that commit runs the setup_eco stage again.
 - The worst crossing's hold slack at the fast corner fell by 16 ps, to
   +0.101 ns, since u_band1's new pad clocks its registers later.
 - Size and levels stay open as before.

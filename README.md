@@ -67,6 +67,8 @@ Done:
   Both routed to GDS at the 52% partition outline with no router violation.
 - The partition's sign-off (band-signoff-8) passes 26 checks, rtl, DRC and LVS among them; only mutants is open. The
   top's sign-off (top-signoff-10, on top-route-7) passes 27 checks; size and levels are open (`runs/top_route_7.rst`).
+  Its last stages built again from commit 9798b33 gave the same netlist and sign-off figures (top-signoff-11), and
+  `make handoff` wrote the views of both levels from that build.
   The lock check reads N/A in both, since they ran in a checkout outside the project's workspace.
 - Flat timing across the levels passes at both corners in both modes (`runs/flat_timing_7.txt`).
 - Flow timing against sign-off: sign-off times cells with the flow platform's Liberty revision 0.1.3, the flow and the
@@ -95,8 +97,9 @@ Open, each with its figure in `signoff/pending` where the sign-off command judge
 - The partition's SRAM pins lead the registers by 0.505 to 0.544 ns after routing, short of the plan's 0.7 ns.
 - Area: the partition holds about 48,800 logic cells against the 18,000 estimate (the kit has no full-adder cell and
   every flop has a reset pin).
-- top-signoff-10 ran with the step's file of commit ff4e81b less its banner line, so a build from that commit runs the
-  top's setup_eco stage again; the top's GDS was not compared byte for byte across the rebuild.
+- The rebuild was compared with the earlier runs by reports and sign-off figures only, since their files were lost. The
+  repeat of top-route-7's last stages gave a byte-identical netlist and Liberty views; GDS and SPEF files carry the
+  date they were written and were not compared byte for byte.
 
 ## RTL freeze
 
