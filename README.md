@@ -69,7 +69,8 @@ Done:
   top's sign-off (top-signoff-10, on top-route-7) passes 27 checks; size and levels are open (`runs/top_route_7.rst`).
   Its last stages built again from commit 9798b33 gave the same netlist and sign-off figures (top-signoff-11), and
   `make handoff` wrote the views of both levels from that build.
-  The lock check reads N/A in both, since they ran in a checkout outside the project's workspace.
+  The lock check reads N/A in both, since they ran in a checkout outside the project's workspace; `signoff run
+  --only lock` in the workspace passes at both levels at commit d5a506e.
 - Flat timing across the levels passes at both corners in both modes (`runs/flat_timing_7.txt`).
 - Flow timing against sign-off: sign-off times cells with the flow platform's Liberty revision 0.1.3, the flow and the
   project's scripts with the installed kit's revision 0.1.4, whose cells are 1 to 3% slower
