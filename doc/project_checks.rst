@@ -176,6 +176,12 @@ the nets are within 10% for R and for C. The nominal extraction (the sign-off
 run's typical corner) is the reference, since the flow uses one set of layer
 RC at both corners.
 
+With ``--global-route``, the script takes a database after global route
+(``build/LEVEL/7_1_grt.odb``), routes it globally again with the layer
+adjustments of ``flow/grt.tcl``, and compares the global route's estimate
+instead. The project check judges the placement estimate; the global-route
+comparison is a measurement for the run records.
+
 The self-test uses twenty synthetic routed nets of 150 um. All within 5%
 passes, three nets 25% to 30% off fails, and an unreadable unit line or no
 net over the length threshold stops the check.
@@ -193,9 +199,13 @@ layer. The resistance fit also takes one mean resistance per via, because
 extraction counts every cut, and that mean is given to Via1 to Via4. Layers
 that hold less than 2% of the wire keep their values, and so do the TopVia
 resistances. The candidate's header gives the number of nets and the share
-within 10% before and after the fit. The script cannot run on fewer
+within 10% before and after the fit. It also applies the fitted per-layer values to each
+net's routed length on each layer, and the via resistance to its via count,
+and gives the share within 10%. Since no estimate before routing knows the
+routed lengths, this share bounds what one value per layer can reach. The script cannot run on fewer
 than 20 nets or on an unreadable line. Its self-test recovers known
-per-layer values from an estimate planted 20% low.
+per-layer values from an estimate planted 20% low, and finds 100% of those
+nets within 10% on their routed lengths.
 
 WNS Drift
 =========

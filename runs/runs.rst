@@ -725,6 +725,9 @@ Each run that decided something has a short record, listed below.
      - Both levels from a clean checkout, eighth and ninth sign-off
    * - `top_route_7.rst <top_route_7.rst>`_
      - Partition feeds set at both corners, tenth top sign-off
+   * - `rc_bound_1.rst <rc_bound_1.rst>`_
+     - Global-route estimate and the routed-length bound on RC
+       correlation
 
 The sign-off logs of the last runs are excerpted in ``band_signoff_8.txt``
 and ``top_signoff_11.txt`` (earlier ``top_signoff_10.txt``,

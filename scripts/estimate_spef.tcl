@@ -1,6 +1,6 @@
 # ============================================================================
 # estimate_spef.tcl
-# Placement-based parasitic estimate of one database, as SPEF
+# Parasitic estimate of one database before extraction, as SPEF
 # ============================================================================
 
 set level    $::env(LEVEL)
@@ -32,5 +32,20 @@ read_sdc $root_dir/constraints/${level}_func.sdc
 source $::kit(layer_rc)
 set_routing_layers -signal [join $::kit(signal_layers) -] -clock [join $::kit(signal_layers) -]
 
-estimate_parasitics -placement -spef_file $spef
+# A routed-stage database can instead take the global route's estimate,
+# with the layer adjustments that flow/grt.tcl sets.
+if {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
+  set handle [open $root_dir/flow/grt.tcl]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^set_global_routing_layer_adjustment } $line]} {
+      eval $line
+    }
+  }
+  close $handle
+  pin_access
+  global_route
+  estimate_parasitics -global_routing -spef_file $spef
+} else {
+  estimate_parasitics -placement -spef_file $spef
+}
 puts "estimate_spef: wrote $spef"
