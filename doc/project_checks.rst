@@ -10,8 +10,9 @@ The sign-off command judges most targets of Liard-CSM. Five short scripts in
 partition boundaries, partition utilization and channel widths, current
 density in the supply grid, pre-route wire R and C against extraction, and
 WNS drift from each flow stage to sign-off. A sixth script fits the flow's
-layer RC from the same data as the correlation, and a seventh checks
-antennas on nets that cross a partition's edge.
+layer RC from the same data as the correlation, a seventh checks
+antennas on nets that cross a partition's edge, and an eighth proves at
+module level that chosen surviving mutants change no output.
 
 Conventions
 ===========
@@ -255,3 +256,36 @@ longer has the text that it rewrites, or when KLayout writes no report.
 Its self-test draws one gate on a 100 x 100 um Metal1 plate with no diode,
 and passes only when the deck reports it.
 
+
+Mutant Proofs
+=============
+
+Sign-off's mutants check replaces a mutant that a proof shows to change no
+output, and it counts a mutant whose proof does not end within its time
+limit as a survivor. On the 48,000-cell partition, its proofs of the
+partition's survivors do not end. ``scripts/mutant_proofs.py`` proves
+chosen survivors at the level of their own module instead, where the proof
+is small.
+
+Each survivor is written in the script as an edit of one RTL line that
+makes the change which sign-off's ``mutants.csv`` describes. Yosys
+elaborates the module twice, as it stands and with the edit. SRAM wrappers
+are cut out, so that their read data become inputs shared by both copies,
+and the registers behind each clock gate take the gate's enable on the free
+clock, so that every time step is one clock cycle. ``equiv_make`` matches
+every signal of the two copies by name, leaving out only the registers that
+the mutant is expected to change inside the module. ``equiv_struct``,
+``equiv_simple`` and ``equiv_induct`` then prove, over a window of 8
+steps, that no matched signal differs in the last step when none differed
+in the steps before it, and a bounded proof (``sat``) shows that none
+differs in the first 9 steps from a start of zeros. Together these show
+that the mutant changes no output of the module for any inputs, and so no
+output of the partition.
+
+The script prints ``EQUIVALENT`` or ``NOT PROVED`` for each survivor and
+fails unless all are proved. It cannot run when Yosys is missing, a module
+does not elaborate, the edited line no longer holds the text, a register
+behind a clock gate is of a kind that it cannot convert, or a proof runs
+over an hour. Its self-test takes a mutant that the bench catches
+(``square_tag[1]`` stuck at 1 in input_power) and passes only when the
+proof refuses it.

@@ -728,6 +728,8 @@ Each run that decided something has a short record, listed below.
    * - `rc_bound_1.rst <rc_bound_1.rst>`_
      - Global-route estimate and the routed-length bound on RC
        correlation
+   * - `mutant_proofs_1.rst <mutant_proofs_1.rst>`_
+     - Partition survivors proved at module level
 
 The sign-off logs of the last runs are excerpted in ``band_signoff_8.txt``
 and ``top_signoff_11.txt`` (earlier ``top_signoff_10.txt``,

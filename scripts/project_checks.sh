@@ -55,6 +55,11 @@ step flat_timing scripts/flat_timing.sh \
   --sdc func=constraints/liard_csm_func.sdc --sdc shift=constraints/liard_csm_shift.sdc
 
 # ----------------------------------------------------------------------------
+# Surviving mutants proved at module level
+# ----------------------------------------------------------------------------
+step mutant_proofs python3 scripts/mutant_proofs.py
+
+# ----------------------------------------------------------------------------
 # Antennas across partition edges, on sign-off's merged GDS
 # ----------------------------------------------------------------------------
 step strict_antenna scripts/strict_antenna.sh "$signoff_dir/liard_csm/drc/checked.gds" liard_csm

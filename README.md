@@ -42,7 +42,7 @@ propagated clocks. Bench figures are from the workload run of `liard_csm_tb`. No
 | Cells | about 82,000 placed; 18,000 per partition, 10,000 top | 64,246 placed per partition (48,764 logic cells); 48,895 at the top (36,918 logic cells) | band-signoff-8, top-signoff-10 |
 | Static IR drop | 3% per rail (1.5% per level) | partition 0.091%, top 0.149% | band-signoff-8, top-signoff-10 |
 | Grid current density | within the technology LEF's DC limits | partition worst 0.133 of the limit, top 0.189 (both Metal1) | `scripts/current_density.py` |
-| Pre-route RC against extraction | within 10% on 90% of nets over 100 um | partition R within 10% on 15.9%, C on 43.5% of 6,387 nets; top R on 10.8%, C on 36.7% of 6,339 nets: not met | `scripts/rc_correlation.sh` |
+| Pre-route RC against extraction | within 10% on 90% of nets over 100 um | partition R within 10% on 15.9%, C on 43.5% of 6,387 nets; top R on 10.8%, C on 36.7% of 6,339 nets: not met. The global route's estimate does no better (C 39.9% and 36.4%), and fitted layer values on the true routed lengths put only 48.3% and 39.2% of nets within 10% in C | `scripts/rc_correlation.sh`, rc-bound-1 (`runs/rc_bound_1.rst`) |
 | WNS drift to sign-off | within each stage's margin | partition: placement -0.083 ns (margin 0.35), tree -0.095 ns (0.30), global route after repair pessimistic; top: placement -0.234 ns, tree and global route pessimistic | `scripts/wns_drift.py` |
 | Antennas across partition edges | kit's antenna rules | top: 4 markers on TopMetal1 and TopMetal2 at (49.98, 318 to 321) um, inside u_band0, at a cumulative ratio of 200.4 against 200; none over the 220 allowed | `scripts/strict_antenna.sh` on top-signoff-10's GDS |
 | Power | | partition 57.10 mW, top 273.24 mW on the workload | band-signoff-8, top-signoff-10 |
@@ -77,13 +77,18 @@ Done:
   (`runs/liberty_revision.rst`). The flow keeps the kit's revision, so sign-off reads every slack at least as large as
   the flow does.
 - The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault: 8 of 10 pass on band-signoff-8
-  and top-signoff-10 (`runs/project_checks_10.txt`). Coverage is in CI. CI runs the test command in three lanes side by
+  and top-signoff-10 (`runs/project_checks_10.txt`). The mutant proofs, added later as an eleventh check, were run on
+  their own (mutant-proofs-1) and fail on survivor 17's undecided base case. Coverage is in CI. CI runs the test command in three lanes side by
   side; `.ci/run` with an empty HOME at commit ff4e81b passed 16 of 16 steps in 860 s.
 
 Open, each with its figure in `signoff/pending` where the sign-off command judges it:
 - Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-8), against 26. The
   six survivors cannot reach a partition output within the specification; the reasons are in `signoff/pending` and in
-  the specification's list of the bench's limits. The top's levels check stays open while the partition's run is open.
+  the specification's list of the bench's limits. Sign-off's proofs of them run on the whole partition under a 20 s CPU
+  limit and do not end. `scripts/mutant_proofs.py` proves survivor 10 equivalent at module level; for survivor 17 its
+  induction step holds but the base case had not ended after 30 minutes, so the project check fails on it
+  (mutant-proofs-1, `runs/mutant_proofs_1.rst`). With survivor 10 set aside, 24 of 29 (82.8%) are caught, still under
+  the bar. The top's levels check stays open while the partition's run is open.
 - The testbench's nine runs took 99 s and 88 s as sign-off timed them (band-signoff-8, top-signoff-9, each beside a
   flow of 8 threads), and 57 s added up in `make bench` with four at once, over the 40 s aim. Filling the 512-word
   report queue takes 491,520 clocks, about 20 s of queue_full's 28 s (specification, testbench section).
@@ -92,7 +97,9 @@ Open, each with its figure in `signoff/pending` where the sign-off command judge
   repeaters are still sg13g2_buf_2, and they set the partition feeds at the slow corner only. Changing those stages
   rebuilds the partition too.
 - Pre-route RC against extraction (`scripts/rc_correlation.sh`) fails at both levels, before and after the layer RC fit
-  (`runs/layer_rc_fit.rst`).
+  (`runs/layer_rc_fit.rst`). rc-bound-1 (`runs/rc_bound_1.rst`, commit 4a55304) shows that no estimate with one
+  capacitance per um for each layer can meet it on these layouts: with the true routed lengths the best fit puts 48.3%
+  of the partition's nets and 39.2% of the top's within 10% in C, since extracted C follows each wire's neighbours.
 - Partition utilization is 53.94% at sign-off with every register kept apart, above the 52% that the outline was sized
   for; after placement it is 51.59%.
 - The partition's SRAM pins lead the registers by 0.505 to 0.544 ns after routing, short of the plan's 0.7 ns.
