@@ -79,7 +79,7 @@ Done:
 - The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault: 8 of 10 pass on band-signoff-8
   and top-signoff-10 (`runs/project_checks_10.txt`). The mutant proofs, added later as an eleventh check, were run on
   their own (mutant-proofs-1) and fail on survivor 17's undecided base case. Coverage is in CI. CI runs the test command in three lanes side by
-  side; `.ci/run` with an empty HOME at commit ff4e81b passed 16 of 16 steps in 860 s.
+  side; `.ci/run` with an empty HOME in a fresh clone of commit e0f508e passed 17 of 17 steps in 1,035 s.
 
 Open, each with its figure in `signoff/pending` where the sign-off command judges it:
 - Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-8), against 26. The
@@ -90,7 +90,9 @@ Open, each with its figure in `signoff/pending` where the sign-off command judge
   (mutant-proofs-1, `runs/mutant_proofs_1.rst`). With survivor 10 set aside, 24 of 29 (82.8%) are caught, still under
   the bar. The top's levels check stays open while the partition's run is open.
 - The testbench's nine runs took 99 s and 88 s as sign-off timed them (band-signoff-8, top-signoff-9, each beside a
-  flow of 8 threads), and 57 s added up in `make bench` with four at once, over the 40 s aim. Filling the 512-word
+  flow of 8 threads), 119 s and 107 s in the CI run of commit e0f508e (three lanes at once), 57 s added up in `make
+  bench` with four at once, and 86 s run one at a time on an idle machine (42 s of it in queue_full, with
+  band-signoff-8's bench build), all over the 40 s aim. Filling the 512-word
   report queue takes 491,520 clocks, about 20 s of queue_full's 28 s (specification, testbench section).
 - Top: its size, 36,918 cells against 30,000.
 - The top's own step after the setup rounds stands in for fixes in the shared tree, eco and hold stages: their wire
