@@ -1809,8 +1809,8 @@ are listed in the following table.
        (every rotation phase is even) change no output. The first is
        proved to change no output of its module for any inputs (Project
        Checks, Mutant Proofs). For the second the induction step of that
-       proof holds, and its bounded proof from a start of zeros had not
-       ended after 30 minutes, so it is not proved. The third depends on
+       proof holds, and its bounded proof from a start of zeros ran
+       over the script's limit of an hour, so it is not proved. The third depends on
        the phases that the SSS detector gives the transform, and was not
        tried.
    * - Test-mode reset bypass

@@ -33,10 +33,9 @@ the module, so it also holds at the partition's ports.
 Survivor 10 is proved: induction and base case both hold, in about two
 minutes. For survivor 17, ``equiv_induct`` proved the induction step at a
 depth of 6 steps in 1,916 s, but the bounded base case (``sat -seq 9`` on
-the miter of every matched signal, 389,888 variables) had not ended after
-30 minutes, when this record was written, so survivor 17 is not proved.
-The run went on in the background; its outcome was not read for this
-record.
+the miter of every matched signal, 389,888 variables) ran over the
+script's limit of an hour, so survivor 17 is not proved and the script
+stops with CANNOT RUN.
 
 The other four survivors depend on what the rest of the partition feeds
 their module, and were not proved: the cell table's ``csm_maf`` only adds
@@ -59,9 +58,10 @@ Report Lines
     Equivalence successfully proven!
     End of script. Logfile hash: 5293044351, time: 1916.16s, user: 1912.61s, system: 3.20s, MEM: 330.15 MB peak
 
-Survivor 17's base case, last line after 30 minutes::
+Survivor 17's base case, its log's last line and the script's verdict::
 
     Solving problem with 389888 variables and 1039303 clauses..
+    mutant_proofs: CANNOT RUN: base ran over 3600 s
 
 ``python3 scripts/mutant_proofs.py --self-test``::
 

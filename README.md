@@ -86,7 +86,7 @@ Open, each with its figure in `signoff/pending` where the sign-off command judge
   six survivors cannot reach a partition output within the specification; the reasons are in `signoff/pending` and in
   the specification's list of the bench's limits. Sign-off's proofs of them run on the whole partition under a 20 s CPU
   limit and do not end. `scripts/mutant_proofs.py` proves survivor 10 equivalent at module level; for survivor 17 its
-  induction step holds but the base case had not ended after 30 minutes, so the project check fails on it
+  induction step holds but the base case ran over the script's limit of an hour, so the project check fails on it
   (mutant-proofs-1, `runs/mutant_proofs_1.rst`). With survivor 10 set aside, 24 of 29 (82.8%) are caught, still under
   the bar. The top's levels check stays open while the partition's run is open.
 - The testbench's nine runs took 99 s and 88 s as sign-off timed them (band-signoff-8, top-signoff-9, each beside a
