@@ -264,28 +264,65 @@ Sign-off's mutants check replaces a mutant that a proof shows to change no
 output, and it counts a mutant whose proof does not end within its time
 limit as a survivor. On the 48,000-cell partition, its proofs of the
 partition's survivors do not end. ``scripts/mutant_proofs.py`` proves
-chosen survivors at the level of their own module instead, where the proof
-is small.
+chosen survivors on their own modules instead, where the proofs are small.
 
 Each survivor is written in the script as an edit of one RTL line that
 makes the change which sign-off's ``mutants.csv`` describes. Yosys
-elaborates the module twice, as it stands and with the edit. SRAM wrappers
-are cut out, so that their read data become inputs shared by both copies,
-and the registers behind each clock gate take the gate's enable on the free
-clock, so that every time step is one clock cycle. ``equiv_make`` matches
-every signal of the two copies by name, leaving out only the registers that
-the mutant is expected to change inside the module. ``equiv_struct``,
-``equiv_simple`` and ``equiv_induct`` then prove, over a window of 8
-steps, that no matched signal differs in the last step when none differed
-in the steps before it, and a bounded proof (``sat``) shows that none
-differs in the first 9 steps from a start of zeros. Together these show
-that the mutant changes no output of the module for any inputs, and so no
-output of the partition.
+elaborates each module with SRAM wrappers and other named instances cut
+out, so that their outputs become free inputs, and the registers behind
+each clock gate take the gate's enable on the free clock, so that every
+time step is one clock cycle. Each survivor is proved in one or both of
+two ways.
 
-The script prints ``EQUIVALENT`` or ``NOT PROVED`` for each survivor and
-fails unless all are proved. It cannot run when Yosys is missing, a module
-does not elaborate, the edited line no longer holds the text, a register
-behind a clock gate is of a kind that it cannot convert, or a proof runs
-over an hour. Its self-test takes a mutant that the bench catches
-(``square_tag[1]`` stuck at 1 in input_power) and passes only when the
-proof refuses it.
+* A miter compares the module as it stands with a copy that carries the
+  mutant. ``equiv_make`` matches every signal of the two copies by name,
+  leaving out only the registers that the mutant is expected to change
+  inside the module. ``equiv_struct``, ``equiv_simple`` and
+  ``equiv_induct`` then prove, over a window of 8 steps, that no matched
+  signal differs in the last step when none differed in the steps before
+  it, and a bounded proof (``sat``) shows that none differs in the first 9
+  steps from a start of zeros.
+* A lemma proves a fact that the miter or the verdict rests on. A function
+  lemma compares a function's RTL text with its mutated text for every
+  input. An invariant lemma holds a condition in every state reached from a
+  start of zeros, by temporal induction (``sat -tempinduct``, at most 12
+  steps). A cone lemma shows that a signal's fan-in, over any number of
+  cycles, holds none of a given set of registers.
+
+The three survivors and their proofs are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Survivor
+     - Proof
+   * - input_power, ``square_tag[0]`` stuck at 1
+     - Miter of input_power.
+   * - history_ctrl, bit 20 of the squarer's row-11 constant inverted
+     - A function lemma shows that the mutated squarer gives the square
+       plus 2^20, and that no square of a magnitude up to 2,048 exceeds
+       2^22. An invariant lemma holds the squarer's operand to 2,048, and a
+       cone lemma shows that the operand depends on no square, delta or
+       energy register. The miter then takes the square as a free input X
+       held to 2^22, X in one copy and X + 2^20 in the other, so that X
+       covers every square that the module forms.
+   * - sss_transform, sine table address bit 0 stuck at 0
+     - An invariant lemma of sss_detector shows that a transform step given
+       with mode 0 (derotation) is even. An invariant lemma of
+       sss_transform, with that condition on its inputs at a job's start,
+       shows that both rotation phases are even and the table address bit 0
+       is 0 in every state. The stuck bit then changes nothing.
+
+The script prints each lemma and miter with its result, then
+``EQUIVALENT`` or ``NOT PROVED`` for each survivor, and fails unless all
+are proved. It cannot run when Yosys is missing, a module does not
+elaborate, an edited line no longer holds its text, a cut instance's
+header gives no outputs, a register behind a clock gate is of a kind that
+it cannot convert, a proof prints neither result, or a proof runs over an
+hour. Its self-test passes only when five planted cases are all refused: a
+mutant that the bench catches (``square_tag[1]`` stuck at 1 in
+input_power), the squarer lemma with an offset of 2^21, the operand bound
+at 2,047 (a sample of -2,048 gives 2,048), the window energy taken as
+apart from the squares, and a transform step taken as even with no
+condition on the mode.

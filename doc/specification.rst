@@ -1806,13 +1806,10 @@ are listed in the following table.
      - input_power's square_tag[0] (tag bit 1 implies bit 0), the history
        squarer's row-11 constant (added to the squares entering and
        leaving the window alike) and sss_transform's table_index[0]
-       (every rotation phase is even) change no output. The first is
-       proved to change no output of its module for any inputs (Project
-       Checks, Mutant Proofs). For the second the induction step of that
-       proof holds, and its bounded proof from a start of zeros ran
-       over the script's limit of an hour, so it is not proved. The third depends on
-       the phases that the SSS detector gives the transform, and was not
-       tried.
+       (every rotation phase is even) change no output. All three are
+       proved to change no output of their modules, the last two with
+       lemmas on the squarer and on the phases that the SSS detector gives
+       the transform (Project Checks, Mutant Proofs).
    * - Test-mode reset bypass
      - The reset synchronizers' bypass acts only with test_mode at 1. The
        bench holds test_mode at 0, and the scan flush simulation holds

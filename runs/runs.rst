@@ -730,6 +730,8 @@ Each run that decided something has a short record, listed below.
        correlation
    * - `mutant_proofs_1.rst <mutant_proofs_1.rst>`_
      - Partition survivors proved at module level
+   * - `mutant_proofs_2.rst <mutant_proofs_2.rst>`_
+     - Three partition survivors proved by lemmas
 
 The sign-off logs of the last runs are excerpted in ``band_signoff_8.txt``
 and ``top_signoff_11.txt`` (earlier ``top_signoff_10.txt``,

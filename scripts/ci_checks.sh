@@ -100,6 +100,7 @@ flow_lane() {
   step wns_drift_self_test python3 scripts/wns_drift.py --self-test
   step strict_antenna_self_test scripts/strict_antenna.sh --self-test
   step mutant_proofs_self_test python3 scripts/mutant_proofs.py --self-test
+  step mutant_proofs python3 scripts/mutant_proofs.py
 
   step lint scripts/lint.sh
   step unit_benches scripts/unit_tests.sh
@@ -119,7 +120,7 @@ failures=()
 for name in signoff_function_csm_band signoff_function_liard_csm flow_csm_band synth_liard_csm \
             early_csm_band early_liard_csm floorplan_check floorplan_check_fails_on_fault \
             clock_interfaces_self_test current_density_self_test rc_correlation_self_test \
-            fit_layer_rc_self_test wns_drift_self_test strict_antenna_self_test mutant_proofs_self_test \
+            fit_layer_rc_self_test wns_drift_self_test strict_antenna_self_test mutant_proofs_self_test mutant_proofs \
             lint unit_benches; do
   report "$name"
 done

@@ -77,18 +77,18 @@ Done:
   (`runs/liberty_revision.rst`). The flow keeps the kit's revision, so sign-off reads every slack at least as large as
   the flow does.
 - The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault: 8 of 10 pass on band-signoff-8
-  and top-signoff-10 (`runs/project_checks_10.txt`). The mutant proofs, added later as an eleventh check, were run on
-  their own (mutant-proofs-1) and fail on survivor 17's undecided base case. Coverage is in CI. CI runs the test command in three lanes side by
+  and top-signoff-10 (`runs/project_checks_10.txt`). The mutant proofs, added later as an eleventh check, pass on
+  their own (mutant-proofs-2) and run in CI. Coverage is in CI. CI runs the test command in three lanes side by
   side; `.ci/run` with an empty HOME in a fresh clone of commit e0f508e passed 17 of 17 steps in 1,035 s.
 
 Open, each with its figure in `signoff/pending` where the sign-off command judges it:
-- Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-8), against 26. The
-  six survivors cannot reach a partition output within the specification; the reasons are in `signoff/pending` and in
-  the specification's list of the bench's limits. Sign-off's proofs of them run on the whole partition under a 20 s CPU
-  limit and do not end. `scripts/mutant_proofs.py` proves survivor 10 equivalent at module level; for survivor 17 its
-  induction step holds but the base case ran over the script's limit of an hour, so the project check fails on it
-  (mutant-proofs-1, `runs/mutant_proofs_1.rst`). With survivor 10 set aside, 24 of 29 (82.8%) are caught, still under
-  the bar. The top's levels check stays open while the partition's run is open.
+- Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-8), against 26. This
+  row is a tool row: sign-off's proof of each survivor runs on the whole partition under a 20 s CPU limit and does not
+  end, so three mutants that change no output stay survivors. `scripts/mutant_proofs.py` stands in and proves all three
+  equivalent on their own modules, two of them with lemmas (mutant-proofs-2, `runs/mutant_proofs_2.rst`): 24 of the 27
+  others are caught (88.9%). The three replacements that sign-off would draw were not drawn or run. The other three
+  survivors cannot reach a partition output within the specification; the reasons are in `signoff/pending` and in the
+  specification's list of the bench's limits. The top's levels check stays open while the partition's run is open.
 - The testbench's nine runs took 99 s and 88 s as sign-off timed them (band-signoff-8, top-signoff-9, each beside a
   flow of 8 threads), 119 s and 107 s in the CI run of commit e0f508e (three lanes at once), 57 s added up in `make
   bench` with four at once, and 86 s run one at a time on an idle machine (42 s of it in queue_full, with
@@ -131,7 +131,7 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command that CI runs: sign-off function checks with coverage and mutants on both levels, the partition flow through global placement with its checks, early sign-off of both levels, the floorplan check and its self-test, the project checks' self-tests, lint and the unit benches. It ends with `N passed, N failed`. |
+| `make test` | The test command that CI runs: sign-off function checks with coverage and mutants on both levels, the partition flow through global placement with its checks, early sign-off of both levels, the floorplan check and its self-test, the project checks' self-tests, the mutant proofs, lint and the unit benches. It ends with `N passed, N failed`. |
 | `make csm_band-finish` | The partition from RTL to GDS (3,400 s on 8 threads in band-route-7; the top took another 3,500 s). |
 | `make liard_csm-finish` | The partition, its abstract, then the top to GDS. |
 | `make signoff` | Both levels to GDS, the sign-off command on each level, then `scripts/project_checks.sh`. |
