@@ -660,6 +660,50 @@ it differs from the RTL commit.
      - 36,918 logic cells
      - d45d2d5 (flow 9798b33)
      - no
+   * - band-route-8
+     - rebuild of band-route-7 on a replaced machine, same layout
+     - +0.036
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 54% (1,242,345 um2)
+     - 64,250
+     - d45d2d5 (flow 874e3b6)
+     - no
+   * - band-signoff-9
+     - sign-off on band-route-8, OPEN on mutants (tool row)
+     - +0.306
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 53.94%
+     - 48,764 logic cells
+     - d45d2d5 (checks d6d8677)
+     - no
+   * - top-route-8
+     - rebuild of top-route-7 on band-route-8, same layout
+     - +0.210 (functional, setup_eco)
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - n/a
+     - 48,901
+     - d45d2d5 (flow 874e3b6)
+     - no
+   * - top-signoff-12
+     - sign-off on top-route-8, OPEN on size and levels
+     - +0.652
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - n/a
+     - 36,918 logic cells
+     - d45d2d5 (checks d6d8677)
+     - no
 
 Records
 =======
@@ -732,9 +776,13 @@ Each run that decided something has a short record, listed below.
      - Partition survivors proved at module level
    * - `mutant_proofs_2.rst <mutant_proofs_2.rst>`_
      - Three partition survivors proved by lemmas
+   * - `rebuild_2.rst <rebuild_2.rst>`_
+     - Both levels rebuilt on a replaced machine, ninth partition and
+       twelfth top sign-off
 
-The sign-off logs of the last runs are excerpted in ``band_signoff_8.txt``
-and ``top_signoff_11.txt`` (earlier ``top_signoff_10.txt``,
+The sign-off logs of the last runs are excerpted in ``band_signoff_9.txt``
+and ``top_signoff_12.txt`` (earlier ``band_signoff_8.txt``,
+``top_signoff_11.txt``, ``top_signoff_10.txt``,
 ``top_signoff_9.txt``,
 ``band_signoff_7.txt``, ``top_signoff_7.txt``,
 ``band_signoff_6.txt``, ``top_signoff_6.txt``, ``band_signoff_5.txt``,
@@ -742,13 +790,14 @@ and ``top_signoff_11.txt`` (earlier ``top_signoff_10.txt``,
 ``top_signoff_1.txt``), and flat timing across the levels in
 ``flat_timing_7.txt`` (earlier ``flat_timing_6.txt`` to
 ``flat_timing_1.txt``); the project checks on the last runs are in
-``project_checks_10.txt`` (earlier ``project_checks_9.txt``); the mutants of the partition's current bench are
+``project_checks_11.txt`` (earlier ``project_checks_10.txt`` and
+``project_checks_9.txt``); the mutants of the partition's current bench are
 in ``band_mutants_7.txt``; placement excerpts are in ``band_place_5.txt``
 and ``top_place_6.txt`` (written by ``scripts/run_excerpt.sh``), earlier
 ones in ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made
 with ``--record`` write their figures to ``signoff.csv``, one row per
 level and figure, so that it holds the last recorded run of each level
-(now band-signoff-8 and top-signoff-11). The pictures of the finished layouts are ``csm_band_final.png``
+(now band-signoff-9 and top-signoff-12). The pictures of the finished layouts are ``csm_band_final.png``
 (band-route-6) and ``liard_csm_final.png`` (top-route-5), and of the
 placements ``csm_band_placed.png`` (band-route-5) and
 ``liard_csm_placed.png`` (top-route-5). In the pictures, registers are red, loop-slice

@@ -15,39 +15,41 @@ project checks](doc/project_checks.rst).
 ## Targets and results
 
 The table below holds the specification's targets against what has been measured. Partition figures are from sign-off
-run band-signoff-8 on the partition of run band-route-7, built from a clean checkout of commit b5e1675 (RTL of commit
-d45d2d5). Top figures are from run top-route-7 and its sign-off run top-signoff-10 (same RTL, flow of commit ff4e81b).
-Project-check figures are from `scripts/project_checks.sh` on those two sign-off runs (`runs/project_checks_10.txt`).
+run band-signoff-9 on the partition of run band-route-8, top figures from sign-off run top-signoff-12 on run
+top-route-8. Both layouts were built from commit 874e3b6 with an empty build folder (RTL of commit d45d2d5) and signed
+off at commit d6d8677 (rebuild-2, `runs/rebuild_2.rst`); every figure equals that of the earlier runs band-signoff-8 and
+top-signoff-10. Project-check figures are from `scripts/project_checks.sh` on those two sign-off runs
+(`runs/project_checks_11.txt`).
 Timing is sign-off's:
 slow corner with maximum RC for setup and fast corner with minimum RC for hold, 5% OCV, 0.26 ns setup uncertainty,
 propagated clocks. Bench figures are from the workload run of `liard_csm_tb`. Nothing here is signed off: see Status.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| clk_core at slow, 1.08 V, 125 C | 115.2 MHz (8.68 ns) | partition setup +0.306 ns, hold +0.066 ns; top setup +0.652 ns, hold +0.086 ns with the partition's views, every corner and both modes met. Flat across the levels with the installed kit's newer cell Liberty: setup +0.037 ns at slow, hold +0.056 ns at fast, partition boundaries at least +0.807 ns setup and +0.101 ns hold | band-signoff-8, top-signoff-10, `scripts/flat_timing.sh` in `runs/flat_timing_7.txt` |
-| Setup and hold uncertainty | 0.26 ns, 50 ps | in both levels' SDC; sign-off's sdc check passes | band-signoff-8, top-signoff-10 |
-| APB clock | 50 MHz, asynchronous | pclk paths met; crossings listed and passing | top-signoff-10 |
-| Modes | functional and scan shift at 25 MHz | both modes timed at three corners at both levels | band-signoff-8, top-signoff-10 |
+| clk_core at slow, 1.08 V, 125 C | 115.2 MHz (8.68 ns) | partition setup +0.306 ns, hold +0.066 ns; top setup +0.652 ns, hold +0.086 ns with the partition's views, every corner and both modes met. Flat across the levels with the installed kit's newer cell Liberty: setup +0.037 ns at slow, hold +0.056 ns at fast, partition boundaries at least +0.807 ns setup and +0.101 ns hold | band-signoff-9, top-signoff-12, `scripts/flat_timing.sh` in `runs/flat_timing_7.txt` |
+| Setup and hold uncertainty | 0.26 ns, 50 ps | in both levels' SDC; sign-off's sdc check passes | band-signoff-9, top-signoff-12 |
+| APB clock | 50 MHz, asynchronous | pclk paths met; crossings listed and passing | top-signoff-12 |
+| Modes | functional and scan shift at 25 MHz | both modes timed at three corners at both levels | band-signoff-9, top-signoff-12 |
 | Full scan, clock gating | every register scanned | every register a scan flop; 4 chains per partition and 4 at the top (20 in all), flushed end to end; clock gates as wrapper cells | `make gate-sims` |
-| Port budgets | 3.5 ns band in, 3.9 ns gain out, 10 ns APB | in the SDC; met | band-signoff-8, top-signoff-10 |
-| Slot cycles (FIGURE slot_cycles) | at most 60 | 48 | bench workload run, band-signoff-8 |
-| Gain latency (FIGURE gain_latency) | at most 12 clocks | 10 | bench workload run, band-signoff-8 |
-| Partition utilization | 52% at RTL freeze | 51.59% after placement (placed cells and SRAMs over a 1,813.44 x 1,270.08 um core, band-route-5), 53.94% at sign-off after the tree and repair | band-route-5, band-signoff-8 |
+| Port budgets | 3.5 ns band in, 3.9 ns gain out, 10 ns APB | in the SDC; met | band-signoff-9, top-signoff-12 |
+| Slot cycles (FIGURE slot_cycles) | at most 60 | 48 | bench workload run, band-signoff-9 |
+| Gain latency (FIGURE gain_latency) | at most 12 clocks | 10 | bench workload run, band-signoff-9 |
+| Partition utilization | 52% at RTL freeze | 51.59% after placement (placed cells and SRAMs over a 1,813.44 x 1,270.08 um core, band-route-5), 53.94% at sign-off after the tree and repair | band-route-5, band-signoff-9 |
 | Channels between partitions | at most 30 um | 20.16 um | `scripts/check_channels.sh` |
-| Outline | about 4.5 to 1 | 7,485.12 x 1,651.86 um (4.53 to 1), 12,364,370 um2 | top-route-7 |
-| Top clock port skew | 0.5 ns (sign-off's clocks check) | 0.340 ns, clock skew 0.653 ns, mean latency 5.307 ns | top-signoff-10 |
-| Clock arrival, partition against top registers | within 150 ps | slow -0.091 to -0.003 ns, fast +0.046 to +0.111 ns (top-route-6 before the step that sets both corners: +0.154 ns at fast, failed) | `scripts/clock_interfaces.py` on top-route-7 |
-| SRAM clock lead (plan) | about 0.7 ns | partition 0.505 to 0.544 ns, strip 0.661 and 0.675 ns, routed, slow corner | band-route-7, top-route-7 |
-| Layers | Metal1 to TopMetal2, TopMetal2 power only | signals end at TopMetal1 | band-signoff-8 routing |
-| Cells | about 82,000 placed; 18,000 per partition, 10,000 top | 64,246 placed per partition (48,764 logic cells); 48,895 at the top (36,918 logic cells) | band-signoff-8, top-signoff-10 |
-| Static IR drop | 3% per rail (1.5% per level) | partition 0.091%, top 0.149% | band-signoff-8, top-signoff-10 |
+| Outline | about 4.5 to 1 | 7,485.12 x 1,651.86 um (4.53 to 1), 12,364,370 um2 | top-route-8 |
+| Top clock port skew | 0.5 ns (sign-off's clocks check) | 0.340 ns, clock skew 0.653 ns, mean latency 5.307 ns | top-signoff-12 |
+| Clock arrival, partition against top registers | within 150 ps | slow -0.091 to -0.003 ns, fast +0.046 to +0.111 ns (top-route-6 before the step that sets both corners: +0.154 ns at fast, failed) | `scripts/clock_interfaces.py` on top-route-8 |
+| SRAM clock lead (plan) | about 0.7 ns | partition 0.505 to 0.544 ns, strip 0.661 and 0.675 ns, routed, slow corner | band-route-8, top-route-8 |
+| Layers | Metal1 to TopMetal2, TopMetal2 power only | signals end at TopMetal1 | band-signoff-9 routing |
+| Cells | about 82,000 placed; 18,000 per partition, 10,000 top | 64,246 placed per partition (48,764 logic cells); 48,895 at the top (36,918 logic cells) | band-signoff-9, top-signoff-12 |
+| Static IR drop | 3% per rail (1.5% per level) | partition 0.091%, top 0.149% | band-signoff-9, top-signoff-12 |
 | Grid current density | within the technology LEF's DC limits | partition worst 0.133 of the limit, top 0.189 (both Metal1) | `scripts/current_density.py` |
 | Pre-route RC against extraction | within 10% on 90% of nets over 100 um | partition R within 10% on 15.9%, C on 43.5% of 6,387 nets; top R on 10.8%, C on 36.7% of 6,339 nets: not met. The global route's estimate does no better (C 39.9% and 36.4%), and fitted layer values on the true routed lengths put only 48.3% and 39.2% of nets within 10% in C | `scripts/rc_correlation.sh`, rc-bound-1 (`runs/rc_bound_1.rst`) |
 | WNS drift to sign-off | within each stage's margin | partition: placement -0.083 ns (margin 0.35), tree -0.095 ns (0.30), global route after repair pessimistic; top: placement -0.234 ns, tree and global route pessimistic | `scripts/wns_drift.py` |
-| Antennas across partition edges | kit's antenna rules | top: 4 markers on TopMetal1 and TopMetal2 at (49.98, 318 to 321) um, inside u_band0, at a cumulative ratio of 200.4 against 200; none over the 220 allowed | `scripts/strict_antenna.sh` on top-signoff-10's GDS |
-| Power | | partition 57.10 mW, top 273.24 mW on the workload | band-signoff-8, top-signoff-10 |
-| Coverage | at least 90% of lines and branches | partition bench 98.58% of lines, 97.07% of branches; top 98.54% and 97.31% | band-signoff-8, top-signoff-10 |
-| DRC, LVS | clean | both levels clean with the kit's KLayout decks; the top's run leaves out the kit's extra rules, which the partition's run keeps | band-signoff-8, top-signoff-10 |
+| Antennas across partition edges | kit's antenna rules | top: 4 markers on TopMetal1 and TopMetal2 at (49.98, 318 to 321) um, inside u_band0, at a cumulative ratio of 200.4 against 200; none over the 220 allowed | `scripts/strict_antenna.sh` on top-signoff-12's GDS |
+| Power | | partition 57.10 mW, top 273.24 mW on the workload | band-signoff-9, top-signoff-12 |
+| Coverage | at least 90% of lines and branches | partition bench 98.58% of lines, 97.07% of branches; top 98.54% and 97.31% | band-signoff-9, top-signoff-12 |
+| DRC, LVS | clean | both levels clean with the kit's KLayout decks; the top's run leaves out the kit's extra rules, which the partition's run keeps | band-signoff-9, top-signoff-12 |
 
 ## Status
 
@@ -62,27 +64,25 @@ Done:
   (with the top's own step after them, which sizes weak clock repeaters and sets the partition feeds at both
   corners), finish (fill, GDS and SPEF) and the abstract (LEF, one Liberty view per corner written in its own session,
   clock latency).
-- Both levels rebuilt from a clean checkout of commit b5e1675 with an empty build folder (band-route-7, top-route-6,
-  `runs/rebuild_1.rst`): every stage summary and sign-off figure equals the earlier runs band-route-6 and top-route-5.
-  Both routed to GDS at the 52% partition outline with no router violation.
-- The partition's sign-off (band-signoff-8) passes 26 checks, rtl, DRC and LVS among them; only mutants is open. The
-  top's sign-off (top-signoff-10, on top-route-7) passes 27 checks; size and levels are open (`runs/top_route_7.rst`).
-  Its last stages built again from commit 9798b33 gave the same netlist and sign-off figures (top-signoff-11), and
-  `make handoff` wrote the views of both levels from that build.
-  The lock check reads N/A in both, since they ran in a checkout outside the project's workspace; `signoff run
-  --only lock` in the workspace passes at both levels at commit d5a506e.
+- Both levels rebuilt on a replaced machine from commit 874e3b6 with an empty build folder (band-route-8, top-route-8,
+  `runs/rebuild_2.rst`), as they were before from commit b5e1675 (`runs/rebuild_1.rst`): every stage summary and
+  sign-off figure equals the earlier runs. Both routed to GDS at the 52% partition outline with no router violation.
+- The partition's sign-off (band-signoff-9) passes 27 checks, rtl, DRC and LVS among them; only mutants is open, on a
+  tool row. The top's sign-off (top-signoff-12) passes 28 checks; size and levels are open. Both ran in the workspace
+  at commit d6d8677, so the lock check passes in both. `make handoff` wrote the views of both levels from top-route-7's
+  build (top-signoff-11) and was not run again on this machine.
 - Flat timing across the levels passes at both corners in both modes (`runs/flat_timing_7.txt`).
 - Flow timing against sign-off: sign-off times cells with the flow platform's Liberty revision 0.1.3, the flow and the
   project's scripts with the installed kit's revision 0.1.4, whose cells are 1 to 3% slower
   (`runs/liberty_revision.rst`). The flow keeps the kit's revision, so sign-off reads every slack at least as large as
   the flow does.
-- The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault: 8 of 10 pass on band-signoff-8
-  and top-signoff-10 (`runs/project_checks_10.txt`). The mutant proofs, added later as an eleventh check, pass on
-  their own (mutant-proofs-2) and run in CI. Coverage is in CI. CI runs the test command in three lanes side by
-  side; `.ci/run` with an empty HOME in a fresh clone of commit e0f508e passed 17 of 17 steps in 1,035 s.
+- The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault: 9 of 11 pass on band-signoff-9
+  and top-signoff-12 (`runs/project_checks_11.txt`); only rc_correlation fails, at both levels. The mutant proofs run
+  in CI too. Coverage is in CI. CI runs the test command in three lanes side by side; `.ci/run` with an empty HOME in
+  a fresh clone of commit e0f508e passed 17 of 17 steps in 1,035 s.
 
 Open, each with its figure in `signoff/pending` where the sign-off command judges it:
-- Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-8), against 26. This
+- Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-8, band-signoff-9), against 26. This
   row is a tool row: sign-off's proof of each survivor runs on the whole partition under a 20 s CPU limit and does not
   end, so three mutants that change no output stay survivors. `scripts/mutant_proofs.py` stands in and proves all three
   equivalent on their own modules, two of them with lemmas (mutant-proofs-2, `runs/mutant_proofs_2.rst`): 24 of the 27
@@ -132,7 +132,7 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command that CI runs: sign-off function checks with coverage and mutants on both levels, the partition flow through global placement with its checks, early sign-off of both levels, the floorplan check and its self-test, the project checks' self-tests, the mutant proofs, lint and the unit benches. It ends with `N passed, N failed`. |
-| `make csm_band-finish` | The partition from RTL to GDS (3,400 s on 8 threads in band-route-7; the top took another 3,500 s). |
+| `make csm_band-finish` | The partition from RTL to GDS (2,816 s on 8 threads in band-route-8; the top took another 3,248 s). |
 | `make liard_csm-finish` | The partition, its abstract, then the top to GDS. |
 | `make signoff` | Both levels to GDS, the sign-off command on each level, then `scripts/project_checks.sh`. |
 | `make handoff` | The hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF and SDC. |
