@@ -999,21 +999,21 @@
   // Bursts back to back: once a window has opened, BURST_CTRL moves the
   // offset to the timer value of the window's last decimated sample, so the
   // next window opens in the sample that closes this one, with no hold.
-  int chained_offset = BURST_OFFSET;
-
   task automatic chain_next(input bit more);
     wait (window_left[0] > 0 && window_left[0] < (1 << BURST_LOG2) - 64);
     if (!more)
       return;
-    chained_offset = (chained_offset + (1 << (BURST_LOG2 - 4))) % HALF_FRAME;
-    for (int p = 0; p < NUM_BANDS; p++)
-      band_write(p, BURST_CTRL, {2'b00, 14'(chained_offset), 11'h0, 5'(BURST_LOG2)});
+    for (int p = 0; p < NUM_BANDS; p++) begin
+      chained_offset[p] = (chained_offset[p] + (1 << (BURST_LOG2 - 4))) % HALF_FRAME;
+      band_write(p, BURST_CTRL, {2'b00, 14'(chained_offset[p]), 11'h0, 5'(BURST_LOG2)});
+    end
   endtask
 
   task automatic chained_bursts(input int count, inout int bursts);
     logic [31:0] level;
     int          earlier;
-    chained_offset = BURST_OFFSET;
+    for (int p = 0; p < NUM_BANDS; p++)
+      chained_offset[p] = BURST_OFFSET;
     for (int n = 0; n < count; n++) begin
       earlier = closes_seen[0];
       if (n == 0) begin
@@ -1208,8 +1208,12 @@
       fail("bench: no partition with an RSSI sum that carries into the next exponent");
   endfunction
 
+  localparam int FILL_BURSTS  = 128;
+  localparam int CROWD_BURSTS = 8;
+
   task automatic run_queue_full();
     int          bursts;
+    int          earlier;
     // Partitions 0 and 3 with the pair 10 dB apart that shares a capture,
     // 1 and 2 with the pair of one NID2. PCI 905 is a candidate at 8.
     load_case("collisions");
@@ -1229,8 +1233,28 @@
     for (int p = 0; p < NUM_BANDS; p++)
       source[p] = SOURCE_NOISE;
     set_noise_db(36.0);
-    chained_bursts(128, bursts);
-    reg_expect(RPT_LEVEL, 32'd512, 32'h0000_03FF, "RPT_LEVEL after the summaries");
+    chained_bursts(FILL_BURSTS - CROWD_BURSTS, bursts);
+
+    // The last summaries come from windows chained through the crowd round's
+    // lead-in. The last of them closes about 100 decimated samples before
+    // the crowd's first cell can reach its table.
+    round_index_map[0] = 1;
+    round_chain = 1'b1;
+    fork
+      crowd_round();
+      begin
+        for (int n = 0; n < CROWD_BURSTS; n++) begin
+          earlier = closes_seen[0];
+          chain_next(n < CROWD_BURSTS - 1);
+          wait (closes_seen[0] != earlier);
+        end
+        round_chain = 1'b0;
+        for (int p = 0; p < NUM_BANDS; p++)
+          band_write(p, BURST_CTRL, {2'b00, 14'(BURST_OFFSET), 11'h0, 5'(BURST_LOG2)});
+        bursts += CROWD_BURSTS;
+      end
+    join
+    reg_expect(RPT_LEVEL, 32'(4 * bursts), 32'h0000_03FF, "RPT_LEVEL after the summaries");
 
     // Cells drained into the full queue: the partitions stall on credits.
     // Two rounds make every sum one of two detections. The timer 2 samples
@@ -1238,8 +1262,6 @@
     // capture's earliest timing 1232 (bit 1 clear) against its member 1 later.
     // The crowd's captures of four come first in the same burst. The RSSI
     // of partition 2's second round then makes its sums carry.
-    round_index_map[0] = 1;
-    crowd_round();
     load_mix("hypotheses", 2, 2);
     round_timer_offset = -2;
     mixed_round(2);
@@ -1249,13 +1271,19 @@
     crowd_check();
     mix_enable[2] = 1'b0;
     run_burst();
-    wait_cycles(4000);
+    wait_cycles(1000);
     reg_expect(RPT_LEVEL, 32'd512, 32'h0000_03FF, "RPT_LEVEL with the queue held full");
     reg_expect(IRQ_STATUS, 32'h1, 32'h0000_0001, "IRQ_STATUS queue level bit");
     $display("queue_full: %0d bursts before the cells, queue at 512", bursts);
 
     // everything comes out once and in order
+    held_after = report_words_total + 512 + CHAIN_WORDS;
     drain_reports(4000);
+    for (int p = 0; p < NUM_BANDS; p++) begin
+      $display("queue_full: partition %0d, %0d words held behind the full queue and chain", p, words_held[p]);
+      if (words_held[p] == 0)
+        fail($sformatf("partition %0d had no word left to hold when the queue was full", p));
+    end
     reg_expect(RPT_LEVEL, 32'd0, 32'h0000_03FF, "RPT_LEVEL after draining");
     reg_expect(RPT_DATA, 32'd0, 32'hFFFF_FFFF, "RPT_DATA of the empty queue");
   endtask

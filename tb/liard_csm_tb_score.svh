@@ -184,6 +184,8 @@
   int          bursts_checked   [NUM_BANDS];
   int          heads_log        [NUM_BANDS][$];
   int          report_words_total = 0;
+  int          held_after = 1 << 30;
+  int          words_held       [NUM_BANDS] = '{default: 0};
   logic [31:0] word_log         [NUM_BANDS][$];
   logic [15:0] gain_log         [NUM_BANDS][$];
   int          mirror_words_compared = 0;
@@ -400,6 +402,8 @@
     p = int'(word[28:27]);
     report_words_total++;
     words_seen[p]++;
+    if (report_words_total > held_after)
+      words_held[p]++;
     word_log[p].push_back({word[31:29], 2'b00, word[26:0]});
     if (kind == 0 || kind > 4) begin
       fail($sformatf("report word %08h has type %0d", word, kind));
@@ -477,6 +481,11 @@
       gain_log[p].delete();
     end
   endfunction
+
+  // A word read after the full queue and every chain FIFO was still in its
+  // partition, which therefore held its drain for want of a credit. The chain
+  // holds 4 words per stage for its partition and 2 per link from the east.
+  localparam int CHAIN_WORDS = 4 * NUM_BANDS + 2 * (NUM_BANDS - 1);
 
   // --------------------------------------------------------------------------
   // Report queue reader

@@ -232,6 +232,10 @@
     int choice;
   } round_cell_t;
 
+  // With round_chain set, the round's first decimated sample opens a burst
+  // window, and chain_next can chain further windows from there.
+  bit          round_chain = 1'b0;
+  int          chained_offset    [NUM_BANDS] = '{default: BURST_OFFSET};
   band_model   detect_model      [NUM_BANDS];
   round_cell_t round_cells       [$];
   int          round_line_base   [NUM_BANDS];
@@ -489,6 +493,10 @@
       timer[p] = (timer_of_line(p, start_line) + timer_shift + round_timer_offset + HALF_FRAME) % HALF_FRAME;
       reg_write(band_address(p, DETECT_COUNT), 32'h0);
       band_write(p, TIMER_PHASE, 32'(timer[p]));
+      if (round_chain) begin
+        chained_offset[p] = timer[p];
+        band_write(p, BURST_CTRL, {2'b00, 14'(timer[p]), 11'h0, 5'(BURST_LOG2)});
+      end
     end
     if (!band_enabled[0])
       enable_bands();
