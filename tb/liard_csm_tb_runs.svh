@@ -1277,12 +1277,14 @@
     $display("queue_full: %0d bursts before the cells, queue at 512", bursts);
 
     // everything comes out once and in order
-    held_after = report_words_total + 512 + CHAIN_WORDS;
+    held_after = report_words_total + 512;
     drain_reports(4000);
     for (int p = 0; p < NUM_BANDS; p++) begin
-      $display("queue_full: partition %0d, %0d words held behind the full queue and chain", p, words_held[p]);
-      if (words_held[p] == 0)
-        fail($sformatf("partition %0d had no word left to hold when the queue was full", p));
+      $display("queue_full: partition %0d, %0d words behind the full queue, %0d places for them in the chain", p,
+               words_held[p], chain_places(p));
+      if (words_held[p] <= chain_places(p))
+        fail($sformatf("partition %0d: %0d words behind the full queue fit in the chain, so no drain was held",
+                       p, words_held[p]));
     end
     reg_expect(RPT_LEVEL, 32'd0, 32'h0000_03FF, "RPT_LEVEL after draining");
     reg_expect(RPT_DATA, 32'd0, 32'hFFFF_FFFF, "RPT_DATA of the empty queue");

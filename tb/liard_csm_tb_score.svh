@@ -482,10 +482,12 @@
     end
   endfunction
 
-  // A word read after the full queue and every chain FIFO was still in its
-  // partition, which therefore held its drain for want of a credit. The chain
-  // holds 4 words per stage for its partition and 2 per link from the east.
-  localparam int CHAIN_WORDS = 4 * NUM_BANDS + 2 * (NUM_BANDS - 1);
+  // Words of partition p behind the full queue wait in its stage's FIFO of 4
+  // or in the FIFOs of 2 of the links west of it. Any more were held in the
+  // partition for want of a credit.
+  function automatic int chain_places(input int p);
+    return csm_pkg::REPORT_CREDITS + 2 * p;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Report queue reader
