@@ -1208,7 +1208,8 @@
       fail("bench: no partition with an RSSI sum that carries into the next exponent");
   endfunction
 
-  localparam int FILL_BURSTS  = 128;
+  // 4 summaries per burst, 24 words short of a full queue
+  localparam int FILL_BURSTS  = 122;
   localparam int CROWD_BURSTS = 8;
 
   task automatic run_queue_full();
@@ -1226,14 +1227,24 @@
     start_bands(64, 1'b1);
     early_energy_check();
 
-    // Summaries until the queue is full, so that every word of the cell
-    // drain below waits in the chain, and every partition, with 7 words for
-    // the 4 credits of its link, holds its drain.
+    // Summaries until the queue holds 488 words. The cell drain below fills
+    // the rest, and every partition, with 19 to 22 words for the 4 credits
+    // of its link, holds its drain. The timer crosses every SSB position
+    // during the fill, and PSS_THRESHOLD 2^64 keeps noise from leaving a
+    // drop record there for the rounds.
     bursts = 0;
-    for (int p = 0; p < NUM_BANDS; p++)
+    hold_bands();
+    for (int p = 0; p < NUM_BANDS; p++) begin
       source[p] = SOURCE_NOISE;
+      band_write(p, PSS_THRESHOLD, 32'h007F_8000);
+    end
+    release_bands();
     set_noise_db(36.0);
     chained_bursts(FILL_BURSTS - CROWD_BURSTS, bursts);
+    hold_bands();
+    for (int p = 0; p < NUM_BANDS; p++)
+      band_write(p, PSS_THRESHOLD, {8'h0, band_pss_threshold[p]});
+    release_bands();
 
     // The last summaries come from windows chained through the crowd round's
     // lead-in. The last of them closes about 100 decimated samples before
@@ -1274,7 +1285,7 @@
     wait_cycles(1000);
     reg_expect(RPT_LEVEL, 32'd512, 32'h0000_03FF, "RPT_LEVEL with the queue held full");
     reg_expect(IRQ_STATUS, 32'h1, 32'h0000_0001, "IRQ_STATUS queue level bit");
-    $display("queue_full: %0d bursts before the cells, queue at 512", bursts);
+    $display("queue_full: %0d bursts before the cells, then the queue at 512", bursts);
 
     // everything comes out once and in order
     held_after = report_words_total + 512;
