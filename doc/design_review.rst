@@ -132,9 +132,10 @@ The findings of the architecture review are given in the following table.
        two words whenever the queue backs up.
      - medium
      - Credit flow control on the partition link and on every chain link.
-     - queue_full run (queue filled to exactly 512 words before the cell
-       drain, partition 2 holding its drain on credits, every record
-       once, in order per partition)
+     - queue_full run (queue filled by the cell drain of all four
+       partitions, each holding more words on credits than the chain
+       between it and the queue can take, every record once, in order
+       per partition)
      - passes: queue_full run and the report unit bench
    * - Legal strobe bursts shorten the slot to 48 clocks
      - Strobes 3 clocks apart are legal, so 16 of them bring two decimated

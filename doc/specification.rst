@@ -1710,22 +1710,28 @@ following table.
        word to zero, a new enable starts from zero, and SLOT_HWM is
        exactly 34.
    * - queue_full
-     - With no reads, noise bursts fill the report queue to exactly 512
-       words, 4 more after each burst. The cells of SSB 0 at SSB index 1
-       then drain into the full queue, and partition 2, with 7 words for
-       the 4 credits of its link, holds its drain on credits. RPT_LEVEL
-       stays at 512 with IRQ_STATUS bit 0 set. When the queue is read out,
-       every record arrives once and in order per partition, and the
-       empty queue then reads 0. Window energy is checked at every 16th
-       burst only, and 40 decimated samples after the enable. During the
-       fill, each burst's offset is moved to the window's last sample, so
-       that the next burst opens at the close. Before the burst, two
-       identical rounds of the collisions case are played, 2 samples early
-       against their SSB positions, so that every SS-RSRP and RSSI is a
-       sum of two detections. Partitions 0 and 3 have the pair 10 dB
-       apart, and partitions 1 and 2 the same-NID2 pair 3 samples apart,
-       each partition the copy of the other. Ahead of the pairs in the
-       same burst, the crowd case puts four members in one capture on
+     - With no reads, 122 noise bursts of 1,024 strobes leave 488 words in
+       the report queue, 4 more after each burst. Each burst's offset is
+       moved to the window's last sample, so that the next burst opens at
+       the close, and the last 8 bursts run through the lead-in of the
+       first round. The fill runs at PSS_THRESHOLD 2^64, so that noise
+       leaves no drop record at an SSB position. The cells of SSB 0 at
+       SSB index 1 then drain into the queue, fill it, and every
+       partition holds the rest of its 19 to 22 words on credits. More of
+       each partition's words must be read after the first 512 than the
+       FIFOs between the partition and the queue can hold (4, 6, 8 and 10
+       for partitions 0 to 3). RPT_LEVEL stays at 512 with IRQ_STATUS
+       bit 0 set. When the queue is read out, every record arrives once
+       and in order per partition, and the empty queue then reads 0.
+       The strobes are not held during the fill, so the window energy is
+       checked 40 decimated samples after the enable and at the holds
+       around the fill and the rounds. Before the burst, two identical rounds
+       of the collisions case are played, 2 samples early against their
+       SSB positions, so that every SS-RSRP and RSSI is a sum of two
+       detections. Partitions 0 and 3 have the pair 10 dB apart, and
+       partitions 1 and 2 the same-NID2 pair 3 samples apart, each
+       partition the copy of the other. Ahead of the pairs in the same
+       burst, the crowd case puts four members in one capture on
        partitions 2 and 3, at a PSS_THRESHOLD of 8, where the member
        searched last arrives second, ahead of two stronger members of
        other NID2s. The cells of the mixed band's SSB 0 join partition 2's
@@ -1815,15 +1821,13 @@ are listed in the following table.
        bench holds test_mode at 0, and the scan flush simulation holds
        both resets inactive.
 
-The nine runs simulate about 1,424,000 ``clk_core`` cycles in all.
-Sign-off's bench check timed them at 99 s in band-signoff-8 and 88 s in
-top-signoff-9, each run made beside a flow of 8 threads. ``make bench``
-at commit 5e078e7, with four runs at once, timed them at 57 s added up,
-28 s of it in queue_full. This does not meet the aim of 40 s for all runs
-together, which gate-level simulation and mutation testing need because
-they repeat the runs many times. The figures that show why are given in
-the following table. They were measured with callgrind on the hypotheses
-run.
+The nine runs simulate about 1,368,000 ``clk_core`` cycles in all, of
+which queue_full takes 630,000. Sign-off's bench check timed them at 64 s
+beside a job of 8 threads, about 21,500 cycles per second. This does not
+meet the aim of 40 s for all runs together, which gate-level simulation and
+mutation testing need because they repeat the runs many times. The figures
+that show why are given in the following table. They were measured with
+callgrind on the hypotheses run.
 
 .. list-table::
    :header-rows: 1
@@ -1847,12 +1851,19 @@ clocks per partition, whatever the partitions do, so the time per cycle is
 nearly the same in every run and a run's time follows its cycle count. The
 bench waits by delay and by strobe count rather than clock by clock, and
 pclk runs throughout, since stopping it gained too little to change how
-the APB side is clocked. queue_full simulates 686,000 cycles. Filling the
-512-word queue takes 128 burst summaries, each at the end of a window of at
-least 1,024 strobes, which is 491,520 cycles at the full strobe rate, or
-about 20 s of the 28 s that queue_full took in ``make bench`` above. The other runs are mostly SSB rounds,
-each about 37,000 cycles from the lead-in to the cell table, which the
-design's detection latency fixes.
+the APB side is clocked.
+
+queue_full fills the queue with the summaries of 122 bursts, 4 words at
+the end of each window of at least 1,024 strobes, which is 468,480 cycles
+at the full strobe rate. Only the last 8 windows can run beside a round, in
+the crowd round's lead-in. A close after the crowd's first cell would split
+the cells that the check of seven cells and the sums of two detections need
+in one burst, and these take about 125,000 cycles of rounds. Cells are no
+cheaper source of words, since a round with six cells on every partition
+gives 72 words in about 70,000 cycles, as many per cycle as the summaries.
+The other runs are mostly
+SSB rounds, each about 37,000 to 60,000 cycles from the lead-in to the cell
+table, which the design's detection latency fixes.
 
 Figures
 -------
