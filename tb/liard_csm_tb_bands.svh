@@ -333,6 +333,11 @@
   longint   strobe_total = 0;
   longint   last_strobe_cycle = 0;
 
+  // Holds fall on a decimated-sample boundary, or on a chosen phase of a
+  // longer period of strobes counted from enable.
+  int       hold_period = 16;
+  int       hold_phase = 0;
+
   // Full rate: 8 strobes in 30 clocks. Minimum spacing: two slots of 48 clocks
   // (16 strobes 3 apart) and one of 84, the same average.
   function automatic int next_gap(input longint strobe_number);
@@ -447,7 +452,7 @@
     if (!strobes_on) begin
       held = hold_request;
     end else if (gap_left == 0) begin
-      if (hold_request && (strobe_total % 16) == 0) begin
+      if (hold_request && (strobe_total % hold_period) == hold_phase) begin
         held = 1'b1;
       end else begin
         held = 1'b0;

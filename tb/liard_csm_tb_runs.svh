@@ -1051,15 +1051,17 @@
 
     // Partitions 2 and 1, its mirror, detect at 8 for this round, as 3 and 0
     // do, since the weakest cell holds a tenth of the window energy.
-    for (int p = 1; p <= 2; p++) begin
+    for (int p = 1; p <= 2; p++)
       band_pss_threshold[p] = 24'h428000;
-      band_write(p, PSS_THRESHOLD, {8'h0, band_pss_threshold[p]});
-    end
+    round_thresholds = 1'b1;
     play_ssbs(8'h01);
+    round_thresholds = 1'b0;
+    hold_bands();
     for (int p = 1; p <= 2; p++) begin
       band_pss_threshold[p] = PSS_THRESHOLD_SETTING;
       band_write(p, PSS_THRESHOLD, {8'h0, band_pss_threshold[p]});
     end
+    release_bands();
 
     // arrival: NID2 ascending, stronger first; rank: PSS metric descending
     foreach (round_cells[k])
@@ -1249,8 +1251,14 @@
     // The last summaries come from windows chained through the crowd round's
     // lead-in. The last of them closes about 100 decimated samples before
     // the crowd's first cell can reach its table.
+    // The crowd round starts 752 strobes into a period of 1,024 from the
+    // enable. Band 2's NCO word repeats every 1,024 strobes, so PCI 915, a
+    // later member 0.004 dB from the model at this phase, moves beyond
+    // 0.02 dB when one product bit of the SSS multiplier is stuck.
     round_index_map[0] = 1;
     round_chain = 1'b1;
+    hold_period = 1024;
+    hold_phase = 752;
     fork
       crowd_round();
       begin

@@ -233,8 +233,11 @@
   } round_cell_t;
 
   // With round_chain set, the round's first decimated sample opens a burst
-  // window, and chain_next can chain further windows from there.
+  // window, and chain_next can chain further windows from there. With
+  // round_thresholds set, PSS_THRESHOLD is written while the bands are held,
+  // so that mirrored partitions change it in the same sample.
   bit          round_chain = 1'b0;
+  bit          round_thresholds = 1'b0;
   int          chained_offset    [NUM_BANDS] = '{default: BURST_OFFSET};
   band_model   detect_model      [NUM_BANDS];
   round_cell_t round_cells       [$];
@@ -486,9 +489,13 @@
     if (round_cells.size() > 0)
       timer_shift = pss_peak_position(round_cells[0].index) - pss_peak_position(round_cells[0].ssb);
     hold_bands();
+    hold_period = 16;
+    hold_phase = 0;
     for (int p = 0; p < NUM_BANDS; p++) begin
       source[p] = SOURCE_CASE;
       source_index[p] = start_line;
+      if (round_thresholds)
+        band_write(p, PSS_THRESHOLD, {8'h0, band_pss_threshold[p]});
       noise_power[p] = $pow(10.0, real'(band_noise_cdb[p]) / 1000.0);
       timer[p] = (timer_of_line(p, start_line) + timer_shift + round_timer_offset + HALF_FRAME) % HALF_FRAME;
       reg_write(band_address(p, DETECT_COUNT), 32'h0);
@@ -537,7 +544,8 @@
         fail($sformatf("partition %0d DETECT_COUNT after the case: expected %0d, seen %0d", p, detections[p],
                        count[15:0]));
     end
-    note($sformatf("round from line %0d: %0d clocks", start_line, cycle - start_cycle));
+    note($sformatf("round from line %0d, strobe %0d after enable: %0d clocks", start_line,
+                   round_line_base[0] + start_line, cycle - start_cycle));
     expect_round();
   endtask
 
