@@ -1710,35 +1710,36 @@ following table.
        word to zero, a new enable starts from zero, and SLOT_HWM is
        exactly 34.
    * - queue_full
-     - With no reads, 122 noise bursts of 1,024 strobes leave 488 words in
-       the report queue, 4 more after each burst. Each burst's offset is
-       moved to the window's last sample, so that the next burst opens at
-       the close, and the last 8 bursts run through the lead-in of the
-       first round. The fill runs at PSS_THRESHOLD 2^64, so that noise
-       leaves no drop record at an SSB position. The cells of SSB 0 at
-       SSB index 1 then drain into the queue, fill it, and every
-       partition holds the rest of its 19 to 22 words on credits. More of
-       each partition's words must be read after the first 512 than the
-       FIFOs between the partition and the queue can hold (4, 6, 8 and 10
-       for partitions 0 to 3). RPT_LEVEL stays at 512 with IRQ_STATUS
-       bit 0 set. When the queue is read out, every record arrives once
-       and in order per partition, and the empty queue then reads 0.
-       The strobes are not held during the fill, so the window energy is
-       checked 40 decimated samples after the enable and at the holds
-       around the fill and the rounds. Before the burst, two identical rounds
-       of the collisions case are played, 2 samples early against their
-       SSB positions, so that every SS-RSRP and RSSI is a sum of two
-       detections. Partitions 0 and 3 have the pair 10 dB apart, and
-       partitions 1 and 2 the same-NID2 pair 3 samples apart, each
-       partition the copy of the other. Ahead of the pairs in the same
-       burst, the crowd case puts four members in one capture on
-       partitions 2 and 3, at a PSS_THRESHOLD of 8, where the member
-       searched last arrives second, ahead of two stronger members of
-       other NID2s. The cells of the mixed band's SSB 0 join partition 2's
-       pair, so that partition 2 holds seven cells, and the second round's
-       RSSI windows are scaled so that each RSSI sum of two detections is
-       a rounding tie half a unit below a power of two, which must round
-       up into the next exponent.
+     - With no reads, 122 noise bursts of 1,024 strobes leave 488 words in the
+       report queue, 4 more after each burst. Each burst's offset is moved to
+       the window's last sample, so that the next burst opens at the close, and
+       the last 8 bursts run through the crowd round's lead-in. The fill runs at
+       PSS_THRESHOLD 2^64, so that noise leaves no drop record at an SSB
+       position. The cells of SSB 0 at SSB index 1 then drain into the queue,
+       fill it, and every partition holds the rest of its 19 to 22 words on
+       credits. More of each partition's words must be read after the first 512
+       than the FIFOs between the partition and the queue can hold (4, 6, 8 and
+       10 for partitions 0 to 3). RPT_LEVEL stays at 512 with IRQ_STATUS bit 0
+       set. When the queue is read out, every record arrives once and in order
+       per partition, and the empty queue then reads 0. The strobes are not held
+       during the fill, so the window energy is checked 40 decimated samples
+       after the enable and at the holds around the fill and the rounds. Before
+       the burst, two identical rounds of the collisions case are played, 2
+       samples early against their SSB positions, so that every SS-RSRP and RSSI
+       is a sum of two detections. Partitions 0 and 3 have the pair 10 dB apart,
+       and partitions 1 and 2 the same-NID2 pair 3 samples apart, each partition
+       the copy of the other. Ahead of the pairs in the same burst, the crowd
+       case puts four members in one capture on partitions 2 and 3, at a
+       PSS_THRESHOLD of 8, where the member searched last arrives second, ahead
+       of two stronger members of other NID2s. The crowd round starts 752
+       strobes into a period of 1,024 from the enable. Band 2's NCO word repeats
+       every 1,024 strobes, and at this phase PCI 915, a later member of the
+       crowd, is 0.004 dB from the model, so that one stuck product bit of the
+       SSS multiplier moves it beyond the limit. The cells of the mixed band's
+       SSB 0 join partition 2's pair, so that partition 2 holds seven cells, and
+       the second round's RSSI windows are scaled so that each RSSI sum of two
+       detections is a rounding tie half a unit below a power of two, which must
+       round up into the next exponent.
    * - registers
      - Every register's reset value and access type, the limits that
        LOOP_WINDOW, BURST_CTRL and PEAK_WINDOW hold, and PSLVERR for
@@ -1797,7 +1798,13 @@ are listed in the following table.
      - SS-RSRP is held to the model within 0.02 dB, so a fault that moves
        the SSS datapath by one rounding step is not seen unless it changes
        the resolved NID1 or a threshold decision, as the sss_edge cells
-       make an inverted m-sequence sign in the search do.
+       make an inverted m-sequence sign in the search do. How far such a
+       fault moves a later member of a shared capture depends on the NCO
+       phase. With the crowd round 16 strobes later in the period of
+       1,024, a stuck product bit 10 of the SSS multiplier moved PCI 915 by
+       0.002 dB and was not seen. A second crowd round after the fill read
+       PCI 915 0.032 dB below the model without any fault, which no run
+       now plays.
    * - Timer wrap
      - The PSS detector's half-frame wrap yields only timer values below
        120, off every SSB position for TIMER_PHASE within 0 to 9,599. Such
@@ -1821,9 +1828,9 @@ are listed in the following table.
        bench holds test_mode at 0, and the scan flush simulation holds
        both resets inactive.
 
-The nine runs simulate about 1,368,000 ``clk_core`` cycles in all, of
-which queue_full takes 630,000. Sign-off's bench check timed them at 64 s
-beside a job of 8 threads, about 21,500 cycles per second. This does not
+The nine runs simulate about 1,372,000 ``clk_core`` cycles in all, of
+which queue_full takes 634,000. Sign-off's bench check timed them at 61 s
+beside a job of 8 threads, about 22,400 cycles per second. This does not
 meet the aim of 40 s for all runs together, which gate-level simulation and
 mutation testing need because they repeat the runs many times. The figures
 that show why are given in the following table. They were measured with
