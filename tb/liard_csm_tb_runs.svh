@@ -999,21 +999,21 @@
   // Bursts back to back: once a window has opened, BURST_CTRL moves the
   // offset to the timer value of the window's last decimated sample, so the
   // next window opens in the sample that closes this one, with no hold.
-  int chained_offset = BURST_OFFSET;
-
   task automatic chain_next(input bit more);
     wait (window_left[0] > 0 && window_left[0] < (1 << BURST_LOG2) - 64);
     if (!more)
       return;
-    chained_offset = (chained_offset + (1 << (BURST_LOG2 - 4))) % HALF_FRAME;
-    for (int p = 0; p < NUM_BANDS; p++)
-      band_write(p, BURST_CTRL, {2'b00, 14'(chained_offset), 11'h0, 5'(BURST_LOG2)});
+    for (int p = 0; p < NUM_BANDS; p++) begin
+      chained_offset[p] = (chained_offset[p] + (1 << (BURST_LOG2 - 4))) % HALF_FRAME;
+      band_write(p, BURST_CTRL, {2'b00, 14'(chained_offset[p]), 11'h0, 5'(BURST_LOG2)});
+    end
   endtask
 
   task automatic chained_bursts(input int count, inout int bursts);
     logic [31:0] level;
     int          earlier;
-    chained_offset = BURST_OFFSET;
+    for (int p = 0; p < NUM_BANDS; p++)
+      chained_offset[p] = BURST_OFFSET;
     for (int n = 0; n < count; n++) begin
       earlier = closes_seen[0];
       if (n == 0) begin
@@ -1051,15 +1051,17 @@
 
     // Partitions 2 and 1, its mirror, detect at 8 for this round, as 3 and 0
     // do, since the weakest cell holds a tenth of the window energy.
-    for (int p = 1; p <= 2; p++) begin
+    for (int p = 1; p <= 2; p++)
       band_pss_threshold[p] = 24'h428000;
-      band_write(p, PSS_THRESHOLD, {8'h0, band_pss_threshold[p]});
-    end
+    round_thresholds = 1'b1;
     play_ssbs(8'h01);
+    round_thresholds = 1'b0;
+    hold_bands();
     for (int p = 1; p <= 2; p++) begin
       band_pss_threshold[p] = PSS_THRESHOLD_SETTING;
       band_write(p, PSS_THRESHOLD, {8'h0, band_pss_threshold[p]});
     end
+    release_bands();
 
     // arrival: NID2 ascending, stronger first; rank: PSS metric descending
     foreach (round_cells[k])
@@ -1208,8 +1210,13 @@
       fail("bench: no partition with an RSSI sum that carries into the next exponent");
   endfunction
 
+  // 4 summaries per burst, 24 words short of a full queue
+  localparam int FILL_BURSTS  = 122;
+  localparam int CROWD_BURSTS = 8;
+
   task automatic run_queue_full();
     int          bursts;
+    int          earlier;
     // Partitions 0 and 3 with the pair 10 dB apart that shares a capture,
     // 1 and 2 with the pair of one NID2. PCI 905 is a candidate at 8.
     load_case("collisions");
@@ -1222,15 +1229,51 @@
     start_bands(64, 1'b1);
     early_energy_check();
 
-    // Summaries until the queue is full, so that every word of the cell
-    // drain below waits in the chain, and every partition, with 7 words for
-    // the 4 credits of its link, holds its drain.
+    // Summaries until the queue holds 488 words. The cell drain below fills
+    // the rest, and every partition, with 19 to 22 words for the 4 credits
+    // of its link, holds its drain. The timer crosses every SSB position
+    // during the fill, and PSS_THRESHOLD 2^64 keeps noise from leaving a
+    // drop record there for the rounds.
     bursts = 0;
-    for (int p = 0; p < NUM_BANDS; p++)
+    hold_bands();
+    for (int p = 0; p < NUM_BANDS; p++) begin
       source[p] = SOURCE_NOISE;
+      band_write(p, PSS_THRESHOLD, 32'h007F_8000);
+    end
+    release_bands();
     set_noise_db(36.0);
-    chained_bursts(128, bursts);
-    reg_expect(RPT_LEVEL, 32'd512, 32'h0000_03FF, "RPT_LEVEL after the summaries");
+    chained_bursts(FILL_BURSTS - CROWD_BURSTS, bursts);
+    hold_bands();
+    for (int p = 0; p < NUM_BANDS; p++)
+      band_write(p, PSS_THRESHOLD, {8'h0, band_pss_threshold[p]});
+    release_bands();
+
+    // The last summaries come from windows chained through the crowd round's
+    // lead-in. The last of them closes about 100 decimated samples before
+    // the crowd's first cell can reach its table.
+    // The crowd round starts 752 strobes into a period of 1,024 from the
+    // enable. Band 2's NCO word repeats every 1,024 strobes, so PCI 915, a
+    // later member 0.004 dB from the model at this phase, moves beyond
+    // 0.02 dB when one product bit of the SSS multiplier is stuck.
+    round_index_map[0] = 1;
+    round_chain = 1'b1;
+    hold_period = 1024;
+    hold_phase = 752;
+    fork
+      crowd_round();
+      begin
+        for (int n = 0; n < CROWD_BURSTS; n++) begin
+          earlier = closes_seen[0];
+          chain_next(n < CROWD_BURSTS - 1);
+          wait (closes_seen[0] != earlier);
+        end
+        round_chain = 1'b0;
+        for (int p = 0; p < NUM_BANDS; p++)
+          band_write(p, BURST_CTRL, {2'b00, 14'(BURST_OFFSET), 11'h0, 5'(BURST_LOG2)});
+        bursts += CROWD_BURSTS;
+      end
+    join
+    reg_expect(RPT_LEVEL, 32'(4 * bursts), 32'h0000_03FF, "RPT_LEVEL after the summaries");
 
     // Cells drained into the full queue: the partitions stall on credits.
     // Two rounds make every sum one of two detections. The timer 2 samples
@@ -1238,8 +1281,6 @@
     // capture's earliest timing 1232 (bit 1 clear) against its member 1 later.
     // The crowd's captures of four come first in the same burst. The RSSI
     // of partition 2's second round then makes its sums carry.
-    round_index_map[0] = 1;
-    crowd_round();
     load_mix("hypotheses", 2, 2);
     round_timer_offset = -2;
     mixed_round(2);
@@ -1249,13 +1290,21 @@
     crowd_check();
     mix_enable[2] = 1'b0;
     run_burst();
-    wait_cycles(4000);
+    wait_cycles(1000);
     reg_expect(RPT_LEVEL, 32'd512, 32'h0000_03FF, "RPT_LEVEL with the queue held full");
     reg_expect(IRQ_STATUS, 32'h1, 32'h0000_0001, "IRQ_STATUS queue level bit");
-    $display("queue_full: %0d bursts before the cells, queue at 512", bursts);
+    $display("queue_full: %0d bursts before the cells, then the queue at 512", bursts);
 
     // everything comes out once and in order
+    held_after = report_words_total + 512;
     drain_reports(4000);
+    for (int p = 0; p < NUM_BANDS; p++) begin
+      $display("queue_full: partition %0d, %0d words behind the full queue, %0d places for them in the chain", p,
+               words_held[p], chain_places(p));
+      if (words_held[p] <= chain_places(p))
+        fail($sformatf("partition %0d: %0d words behind the full queue fit in the chain, so no drain was held",
+                       p, words_held[p]));
+    end
     reg_expect(RPT_LEVEL, 32'd0, 32'h0000_03FF, "RPT_LEVEL after draining");
     reg_expect(RPT_DATA, 32'd0, 32'hFFFF_FFFF, "RPT_DATA of the empty queue");
   endtask

@@ -184,6 +184,8 @@
   int          bursts_checked   [NUM_BANDS];
   int          heads_log        [NUM_BANDS][$];
   int          report_words_total = 0;
+  int          held_after = 1 << 30;
+  int          words_held       [NUM_BANDS] = '{default: 0};
   logic [31:0] word_log         [NUM_BANDS][$];
   logic [15:0] gain_log         [NUM_BANDS][$];
   int          mirror_words_compared = 0;
@@ -400,6 +402,8 @@
     p = int'(word[28:27]);
     report_words_total++;
     words_seen[p]++;
+    if (report_words_total > held_after)
+      words_held[p]++;
     word_log[p].push_back({word[31:29], 2'b00, word[26:0]});
     if (kind == 0 || kind > 4) begin
       fail($sformatf("report word %08h has type %0d", word, kind));
@@ -476,6 +480,13 @@
       word_log[p].delete();
       gain_log[p].delete();
     end
+  endfunction
+
+  // Words of partition p behind the full queue wait in its stage's FIFO of 4
+  // or in the FIFOs of 2 of the links west of it. Any more were held in the
+  // partition for want of a credit.
+  function automatic int chain_places(input int p);
+    return csm_pkg::REPORT_CREDITS + 2 * p;
   endfunction
 
   // --------------------------------------------------------------------------

@@ -232,6 +232,13 @@
     int choice;
   } round_cell_t;
 
+  // With round_chain set, the round's first decimated sample opens a burst
+  // window, and chain_next can chain further windows from there. With
+  // round_thresholds set, PSS_THRESHOLD is written while the bands are held,
+  // so that mirrored partitions change it in the same sample.
+  bit          round_chain = 1'b0;
+  bit          round_thresholds = 1'b0;
+  int          chained_offset    [NUM_BANDS] = '{default: BURST_OFFSET};
   band_model   detect_model      [NUM_BANDS];
   round_cell_t round_cells       [$];
   int          round_line_base   [NUM_BANDS];
@@ -482,13 +489,21 @@
     if (round_cells.size() > 0)
       timer_shift = pss_peak_position(round_cells[0].index) - pss_peak_position(round_cells[0].ssb);
     hold_bands();
+    hold_period = 16;
+    hold_phase = 0;
     for (int p = 0; p < NUM_BANDS; p++) begin
       source[p] = SOURCE_CASE;
       source_index[p] = start_line;
+      if (round_thresholds)
+        band_write(p, PSS_THRESHOLD, {8'h0, band_pss_threshold[p]});
       noise_power[p] = $pow(10.0, real'(band_noise_cdb[p]) / 1000.0);
       timer[p] = (timer_of_line(p, start_line) + timer_shift + round_timer_offset + HALF_FRAME) % HALF_FRAME;
       reg_write(band_address(p, DETECT_COUNT), 32'h0);
       band_write(p, TIMER_PHASE, 32'(timer[p]));
+      if (round_chain) begin
+        chained_offset[p] = timer[p];
+        band_write(p, BURST_CTRL, {2'b00, 14'(timer[p]), 11'h0, 5'(BURST_LOG2)});
+      end
     end
     if (!band_enabled[0])
       enable_bands();
@@ -529,7 +544,8 @@
         fail($sformatf("partition %0d DETECT_COUNT after the case: expected %0d, seen %0d", p, detections[p],
                        count[15:0]));
     end
-    note($sformatf("round from line %0d: %0d clocks", start_line, cycle - start_cycle));
+    note($sformatf("round from line %0d, strobe %0d after enable: %0d clocks", start_line,
+                   round_line_base[0] + start_line, cycle - start_cycle));
     expect_round();
   endtask
 
