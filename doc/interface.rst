@@ -887,8 +887,10 @@ The outcomes on the report path are given in the following table.
    * - Cell-table update against the drain of the closed bank
      - The update is served first and the drain waits.
    * - Burst close before the previous drain has finished
-     - The banks do not swap. The open bank keeps accumulating until the
-       next close after the drain ends.
+     - The close waits. The open bank keeps accumulating, and the banks
+       swap as soon as the drain has ended and no update is in progress.
+       Further closes while one waits are taken as the same close, so the
+       burst sequence number counts drains.
 
 Detection
 ---------

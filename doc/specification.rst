@@ -655,9 +655,11 @@ SRAM's single port. The report word formats are in the interface
 specification.
 
 If a burst closes before the drain of the previous close has finished (the
-report queue held full for a whole half-frame), the banks do not swap. The
-open bank keeps accumulating until the next close after the drain ends, and
-nothing already in a bank is lost.
+report queue held full for a whole half-frame), the close waits. The open
+bank keeps accumulating, and the banks swap as soon as the drain has ended
+and no update is in progress. Further closes while one waits are taken as
+the same close, and nothing already in a bank is lost. Whether a bench run
+closes a burst during a drain, and so tests this case, was not checked.
 
 Configuration and Status
 ------------------------

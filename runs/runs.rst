@@ -704,6 +704,17 @@ it differs from the RTL commit.
      - 36,918 logic cells
      - d45d2d5 (checks d6d8677)
      - no
+   * - band-mutants-8
+     - bench, coverage and mutants only, bench of c4a1f24 (queue_full shortened)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d45d2d5 (bench c4a1f24)
+     - no
 
 Records
 =======
@@ -792,7 +803,7 @@ and ``top_signoff_12.txt`` (earlier ``band_signoff_8.txt``,
 ``flat_timing_1.txt``); the project checks on the last runs are in
 ``project_checks_11.txt`` (earlier ``project_checks_10.txt`` and
 ``project_checks_9.txt``); the mutants of the partition's current bench are
-in ``band_mutants_7.txt``; placement excerpts are in ``band_place_5.txt``
+in ``band_mutants_8.txt`` (earlier ``band_mutants_7.txt``); placement excerpts are in ``band_place_5.txt``
 and ``top_place_6.txt`` (written by ``scripts/run_excerpt.sh``), earlier
 ones in ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made
 with ``--record`` write their figures to ``signoff.csv``, one row per

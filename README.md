@@ -82,18 +82,24 @@ Done:
   a fresh clone of commit e0f508e passed 17 of 17 steps in 1,035 s.
 
 Open, each with its figure in `signoff/pending` where the sign-off command judges it:
-- Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-8, band-signoff-9), against 26. This
+- Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-8, band-signoff-9) and with that of c4a1f24
+  (band-mutants-8), against 26. This
   row is a tool row: sign-off's proof of each survivor runs on the whole partition under a 20 s CPU limit and does not
   end, so three mutants that change no output stay survivors. `scripts/mutant_proofs.py` stands in and proves all three
   equivalent on their own modules, two of them with lemmas (mutant-proofs-2, `runs/mutant_proofs_2.rst`): 24 of the 27
   others are caught (88.9%). The three replacements that sign-off would draw were not drawn or run. The other three
   survivors cannot reach a partition output within the specification; the reasons are in `signoff/pending` and in the
   specification's list of the bench's limits. The top's levels check stays open while the partition's run is open.
-- The testbench's nine runs took 99 s and 88 s as sign-off timed them (band-signoff-8, top-signoff-9, each beside a
-  flow of 8 threads), 119 s and 107 s in the CI run of commit e0f508e (three lanes at once), 57 s added up in `make
-  bench` with four at once, and 86 s run one at a time on an idle machine (42 s of it in queue_full, with
-  band-signoff-8's bench build), all over the 40 s aim. Filling the 512-word
-  report queue takes 491,520 clocks, about 20 s of queue_full's 28 s (specification, testbench section).
+- The testbench's nine runs simulate 1,372,000 clocks and took 61 s as sign-off's partition bench check timed them
+  on the bench of commit c4a1f24 (band-mutants-8), against the 40 s aim. The runs before that commit simulated
+  1,424,000 clocks and took 67 s and 64 s in band-signoff-9 and top-signoff-12; on the machine before this one they took
+  99 s and 88 s. About 22,900 clocks simulate per second, set by the design's evaluation, and queue_full alone needs
+  634,000 clocks: its 122 filling bursts take 468,480 clocks at the full strobe rate, and the rounds that must fall in
+  one burst another 125,000 (specification, testbench section). No way was found to meet the aim without dropping
+  checks.
+- A second crowd round played after queue_full's fill, at another NCO phase, read PCI 915 (a later member of a shared
+  capture) 0.032 dB below the model with no fault, outside the 0.02 dB bound; no run plays that case now, and the cause
+  was not found.
 - Top: its size, 36,918 cells against 30,000.
 - The top's own step after the setup rounds stands in for fixes in the shared tree, eco and hold stages: their wire
   repeaters are still sg13g2_buf_2, and they set the partition feeds at the slow corner only. Changing those stages
