@@ -55,7 +55,11 @@ PCI, SSB index, peak timer          per cell      equal
 
 The model package keeps 1.0 dB as its own RSRP_TOLERANCE_DB constant for
 its self-test; the top-level testbench holds the design to 0.02 dB, and its
-runs measured at most 0.0093 dB. Where the model is not bit exact, the
+runs measure at most 0.0162 dB. The design's FFT, ramps and cancellation
+each round, and for a weak member searched late in a shared capture these
+roundings spread its SS-RSRP about the model with a standard deviation of
+about 0.011 dB, up to 0.032 dB at some NCO phases (sss-rounding-1). The
+0.02 dB bound holds there only at the phases that the runs play. Where the model is not bit exact, the
 bench also plays the same samples on two partitions and requires equal
 results.
 

@@ -1781,9 +1781,11 @@ following table.
        show both sums beyond 32776 in magnitude, and every partition must
        resolve a with its RSRP and RSSI.
 
-SS-RSRP must match the reference model within 0.02 dB. The runs measured
-at most 0.0093 dB, and 0.0107 dB for the sss_edge cells, whose imaginary
-segment sum the search holds at -32768. RSSI, alone or summed, must equal the model's exactly.
+SS-RSRP must match the reference model within 0.02 dB. The runs measure
+at most 0.0162 dB (PCI 933, a later member of queue_full's crowd capture),
+and 0.0107 dB for the sss_edge cells, whose imaginary segment sum the
+search holds at -32768. A later member of a shared capture misses the bound
+at some NCO phases that no run plays (Reference Model, Accuracy). RSSI, alone or summed, must equal the model's exactly.
 All other results (burst power, gain words, PCIs, counts, report words)
 must match the model exactly.
 

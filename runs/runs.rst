@@ -790,6 +790,8 @@ Each run that decided something has a short record, listed below.
    * - `rebuild_2.rst <rebuild_2.rst>`_
      - Both levels rebuilt on a replaced machine, ninth partition and
        twelfth top sign-off
+   * - `sss_rounding_1.rst <sss_rounding_1.rst>`_
+     - SS-RSRP of later members of a shared capture against the model
 
 The sign-off logs of the last runs are excerpted in ``band_signoff_9.txt``
 and ``top_signoff_12.txt`` (earlier ``band_signoff_8.txt``,

@@ -97,9 +97,12 @@ Open, each with its figure in `signoff/pending` where the sign-off command judge
   634,000 clocks: its 122 filling bursts take 468,480 clocks at the full strobe rate, and the rounds that must fall in
   one burst another 125,000 (specification, testbench section). No way was found to meet the aim without dropping
   checks.
-- A second crowd round played after queue_full's fill, at another NCO phase, read PCI 915 (a later member of a shared
-  capture) 0.032 dB below the model with no fault, outside the 0.02 dB bound; no run plays that case now, and the cause
-  was not found.
+- SS-RSRP of a later member of a shared capture: the model computes SS-RSRP in double precision, and the design's
+  FFT, ramps and cancellation each round as specified. For the weakest of four members the errors spread with a
+  standard deviation of 0.011 dB over the NCO phase, up to 0.032 dB, so the bench's 0.02 dB bound holds only at the
+  phases that the runs play; a bit-exact model of the SSS path was not written. At 6 of 64 trial phases the crowd's
+  capture formed differently on partitions 0 and 3 (2 detections instead of 4, 0.57 dB off), which was not explained
+  (sss-rounding-1, `runs/sss_rounding_1.rst`).
 - Top: its size, 36,918 cells against 30,000.
 - The top's own step after the setup rounds stands in for fixes in the shared tree, eco and hold stages: their wire
   repeaters are still sg13g2_buf_2, and they set the partition feeds at the slow corner only. Changing those stages
