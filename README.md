@@ -96,7 +96,8 @@ Open, each with its figure in `signoff/pending` where the sign-off command judge
   99 s and 88 s. About 22,900 clocks simulate per second, set by the design's evaluation, and queue_full alone needs
   634,000 clocks: its 122 filling bursts take 468,480 clocks at the full strobe rate, and the rounds that must fall in
   one burst another 125,000 (specification, testbench section). No way was found to meet the aim without dropping
-  checks.
+  checks. Gate-level simulation of the nine runs passes at both levels with the bench of commit 64b5874 (sign-off's
+  gatesim check on band-route-8 and top-route-8).
 - SS-RSRP of a later member of a shared capture: the model computes SS-RSRP in double precision, and the design's
   FFT, ramps and cancellation each round as specified. For the weakest of four members the errors spread with a
   standard deviation of 0.011 dB over the NCO phase, up to 0.032 dB, so the bench's 0.02 dB bound holds only at the
