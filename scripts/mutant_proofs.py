@@ -263,6 +263,15 @@ def gates_to_enables(path, module):
     return moved
 
 
+def verdict(log, proved, refuted, failure):
+    """True or False by the log's result line; a log with neither cannot be judged."""
+    if proved in log:
+        return True
+    if any(line in log for line in refuted):
+        return False
+    raise CannotRun(failure)
+
+
 def prove_function(entry, lemma, folder):
     """The function's text with and without the mutant's edit, for every input."""
     relative = lemma["file"]
@@ -289,11 +298,8 @@ def prove_function(entry, lemma, folder):
     open(path, "w").write("\n".join(text) + "\n")
     code, log = yosys("\n".join([f"read_slang --top lemma {path}", "proc", "flatten",
                                  "sat -prove holds 1 lemma"]), folder, "lemma_function")
-    if "SAT proof finished - no model found: SUCCESS" in log:
-        return True
-    if "SAT proof finished - model found: FAIL" in log:
-        return False
-    raise CannotRun(f"{entry['name']}: function lemma did not run, see {folder}/lemma_function.log")
+    return verdict(log, "SAT proof finished - no model found: SUCCESS", ["SAT proof finished - model found: FAIL"],
+                   f"{entry['name']}: function lemma did not run, see {folder}/lemma_function.log")
 
 
 def prove_cone(entry, lemma, folder, index):
@@ -335,11 +341,9 @@ def prove_invariant(entry, lemma, folder, index):
     code, log = yosys("\n".join([f"read_json {json_path}", "async2sync", "opt_clean",
                                  f"sat -tempinduct -prove invariant_holds 1 -set-init-zero "
                                  f"-maxsteps {INVARIANT_STEPS} {module}"]), folder, name)
-    if "Induction step proven: SUCCESS" in log:
-        return True
-    if "model found for base case: FAIL" in log or "Reached maximum number of time steps" in log:
-        return False
-    raise CannotRun(f"{entry['name']}: invariant lemma on {module} did not run, see {folder}/{name}.log")
+    return verdict(log, "Induction step proven: SUCCESS",
+                   ["model found for base case: FAIL", "Reached maximum number of time steps"],
+                   f"{entry['name']}: invariant lemma on {module} did not run, see {folder}/{name}.log")
 
 
 def prove_miter(entry, folder):
