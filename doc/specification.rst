@@ -1785,7 +1785,11 @@ SS-RSRP must match the reference model within 0.02 dB. The runs measure
 at most 0.0162 dB (PCI 933, a later member of queue_full's crowd capture),
 and 0.0107 dB for the sss_edge cells, whose imaginary segment sum the
 search holds at -32768. A later member of a shared capture misses the bound
-at some NCO phases that no run plays (Reference Model, Accuracy). RSSI, alone or summed, must equal the model's exactly.
+at some NCO phases that no run plays (Reference Model, Accuracy). The expected
+cells of a round are grouped by their peaks alone, not by the detection
+window chain of PEAK_WINDOW. Where a window boundary falls inside a cluster
+of cells, the design splits the capture as this specification gives, and
+the bench's expectation would be wrong; no run plays such a round. RSSI, alone or summed, must equal the model's exactly.
 All other results (burst power, gain words, PCIs, counts, report words)
 must match the model exactly.
 

@@ -93,10 +93,22 @@ partitions 0 and 3 also misses the bound at some phases (-0.029 dB at 112,
 -0.024 dB at 0), which were not broken down by step.
 
 At 6 of the 64 phases (96, 288, 448, 464, 544 and 816) partitions 0 and 3
-fail in another way: they count 2 detections instead of 4, the RSSI
-window starts 16 strobes off, and PCI 367 reads up to 0.57 dB above the
-model. The crowd's capture seems to form differently at those phases. The
-cause was not looked into, and no committed run plays those phases.
+failed in another way: they counted 2 detections instead of 4, the RSSI
+window started 16 strobes off, and PCI 367 read 0.57 dB above the bench's
+expectation. A second trial with a probe on the PSS detector and
+sss_intake found the cause in the detection window chain, which the
+samples and rounds before the crowd set, not in the phase alone. At those
+phases a candidate on the leading edge of the crowd's PSS, at 8.05 times
+the threshold of 8, opens a 64-sample window that ends between the crowd's
+peaks, so the crowd forms two captures as the specification gives: the
+first of three members, then a recorded group that abandons it. The
+model's window chain is the same, and for the captures that the
+specification implies the model gives the design's RSSI exactly and its
+SS-RSRP within 0.003 dB. The bench's expected cells for a round group the
+peaks alone and do not follow PEAK_WINDOW, so the bench, not the design,
+scored those phases wrongly. No cell is lost for good: the split-off
+members come back in alternate bursts by the record rule. At the default
+threshold of 16 such an edge candidate does not open a window.
 
 The ramps and the cancellation were checked against exact arithmetic
 within rounding, not emulated bit for bit. Derotation was not exercised,

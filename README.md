@@ -101,8 +101,9 @@ Open, each with its figure in `signoff/pending` where the sign-off command judge
 - SS-RSRP of a later member of a shared capture: the model computes SS-RSRP in double precision, and the design's
   FFT, ramps and cancellation each round as specified. For the weakest of four members the errors spread with a
   standard deviation of 0.011 dB over the NCO phase, up to 0.032 dB, so the bench's 0.02 dB bound holds only at the
-  phases that the runs play; a bit-exact model of the SSS path was not written. At 6 of 64 trial phases the crowd's
-  capture formed differently on partitions 0 and 3 (2 detections instead of 4, 0.57 dB off), which was not explained
+  phases that the runs play; a bit-exact model of the SSS path was not written. The bench's expected cells for a round
+  group the peaks alone and do not follow the detection window chain, so a round in which a window boundary falls inside
+  a cluster of cells (6 of 64 trial phases of the crowd round) is scored wrongly, though design and model agree there
   (sss-rounding-1, `runs/sss_rounding_1.rst`).
 - Top: its size, 36,918 cells against 30,000.
 - The top's own step after the setup rounds stands in for fixes in the shared tree, eco and hold stages: their wire
