@@ -79,7 +79,7 @@ Done:
 - The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault: 9 of 11 pass on band-signoff-9
   and top-signoff-12 (`runs/project_checks_11.txt`); only rc_correlation fails, at both levels. The mutant proofs run
   in CI too. Coverage is in CI. CI runs the test command in three lanes side by side; `.ci/run` with an empty HOME in
-  a fresh clone of commit 9339ae9 passed 18 of 18 steps in 994 s (later commits change only the README).
+  a fresh clone of commit 97ef417 passed 18 of 18 steps in 810 s (later commits change only the README).
 
 Open, each with its figure in `signoff/pending` where the sign-off command judges it:
 - Partition mutants: 24 of 30 caught with the bench of commit b999c25 (band-mutants-7, band-signoff-8, band-signoff-9) and with that of c4a1f24
