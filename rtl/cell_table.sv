@@ -16,6 +16,7 @@ module cell_table
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        enable_start,
 
   input  logic        cell_valid,
@@ -259,16 +260,17 @@ module cell_table
   assign maf_c     = (update_step == 3'd1) ? cell_rsrp : cell_rssi;
 
   csm_maf u_maf (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (maf_valid),
-    .a         (maf_a),
-    .b         (PFLOAT_ONE),
-    .c         (maf_c),
-    .out_valid (maf_out_valid),
-    .result    (maf_result),
-    .overflow  (maf_overflow),
-    .underflow (maf_underflow)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_valid    (maf_valid),
+    .a           (maf_a),
+    .b           (PFLOAT_ONE),
+    .c           (maf_c),
+    .out_valid   (maf_out_valid),
+    .result      (maf_result),
+    .overflow    (maf_overflow),
+    .underflow   (maf_underflow)
   );
 
   // the RSSI sum leaves the adder in the write cycle

@@ -373,6 +373,7 @@ module csm_band
   cell_table u_cell_table (
     .clk              (clk_core),
     .rst_n            (rst_sync_n),
+    .test_enable      (test_enable),
     .enable_start     (enable_start),
     .cell_valid       (cell_valid),
     .cell_pci         (cell_pci),

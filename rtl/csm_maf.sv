@@ -13,6 +13,7 @@
 module csm_maf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        in_valid,
   input  logic [23:0] a,
   input  logic [23:0] b,
@@ -168,7 +169,18 @@ module csm_maf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data stages clock only behind a valid operation. The loop slices'
+  // units idle between bursts and the cell tables' between detections.
+  logic clk_stage1;
+
+  csm_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .clk_gated   (clk_stage1)
+  );
+
+  always_ff @(posedge clk_stage1) begin
     stage1_sum          <= merged_sum;
     stage1_carry        <= merged_carry;
     stage1_subtract     <= subtract;
@@ -321,8 +333,17 @@ module csm_maf (
     end
   end
 
+  logic clk_stage2;
+
+  csm_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (test_enable),
+    .clk_gated   (clk_stage2)
+  );
+
   // leading one at window bit 51 - count, so E = exponent + 35 - count
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage2) begin
     stage2_magnitude <= shifted_coarse;
     stage2_shift     <= estimate[3:0];
     stage2_sign      <= result_sign;

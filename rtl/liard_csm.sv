@@ -399,6 +399,7 @@ module liard_csm (
   loop_slice u_slice0 (
     .clk            (clk_core),
     .rst_n          (slice_rst_n[0]),
+    .test_enable    (scan_en),
     .cfg_req        (slice_req[0]),
     .cfg_write      (local_write[0]),
     .cfg_addr       (local_addr[0]),
@@ -446,6 +447,7 @@ module liard_csm (
   loop_slice u_slice1 (
     .clk            (clk_core),
     .rst_n          (slice_rst_n[1]),
+    .test_enable    (scan_en),
     .cfg_req        (slice_req[1]),
     .cfg_write      (local_write[1]),
     .cfg_addr       (local_addr[1]),
@@ -493,6 +495,7 @@ module liard_csm (
   loop_slice u_slice2 (
     .clk            (clk_core),
     .rst_n          (slice_rst_n[2]),
+    .test_enable    (scan_en),
     .cfg_req        (slice_req[2]),
     .cfg_write      (local_write[2]),
     .cfg_addr       (local_addr[2]),
@@ -540,6 +543,7 @@ module liard_csm (
   loop_slice u_slice3 (
     .clk            (clk_core),
     .rst_n          (slice_rst_n[3]),
+    .test_enable    (scan_en),
     .cfg_req        (slice_req[3]),
     .cfg_write      (local_write[3]),
     .cfg_addr       (local_addr[3]),

@@ -6,6 +6,7 @@
 module loop_slice (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // configuration port
   input  logic        cfg_req,
@@ -348,16 +349,17 @@ module loop_slice (
   assign maf_c        = issue_addend;
 
   csm_maf u_maf (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (maf_in_valid),
-    .a         (maf_a),
-    .b         (maf_b),
-    .c         (maf_c),
-    .out_valid (maf_out_valid),
-    .result    (maf_result),
-    .overflow  (maf_overflow),
-    .underflow (maf_underflow)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_valid    (maf_in_valid),
+    .a           (maf_a),
+    .b           (maf_b),
+    .c           (maf_c),
+    .out_valid   (maf_out_valid),
+    .result      (maf_result),
+    .overflow    (maf_overflow),
+    .underflow   (maf_underflow)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -57,6 +57,7 @@ module loop_tb;
   loop_slice dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),

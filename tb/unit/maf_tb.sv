@@ -34,16 +34,17 @@ module maf_tb;
   logic        underflow;
 
   csm_maf dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .a         (a),
-    .b         (b),
-    .c         (c),
-    .out_valid (out_valid),
-    .result    (result),
-    .overflow  (overflow),
-    .underflow (underflow)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .in_valid    (in_valid),
+    .a           (a),
+    .b           (b),
+    .c           (c),
+    .out_valid   (out_valid),
+    .result      (result),
+    .overflow    (overflow),
+    .underflow   (underflow)
   );
 
   // --------------------------------------------------------------------------

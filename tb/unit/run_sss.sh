@@ -15,7 +15,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   --top-module sss_tb -Mdir "$build" -o sss_tb \
   "$root/rtl/csm_pkg.sv" "$root/rtl/csm_sss_constants_pkg.sv" \
   "$root/rtl/csm_sram_64x64.sv" "$root/rtl/csm_sram_256x64.sv" \
-  "$root/rtl/csm_pfloat_convert.sv" "$root/rtl/csm_maf.sv" \
+  "$root/rtl/csm_pfloat_convert.sv" "$root/tb/models/sg13g2_slgcp_1.v" "$root/rtl/csm_clock_gate.sv" "$root/rtl/csm_maf.sv" \
   "$root/rtl/sss_multiplier.sv" "$root/rtl/sss_transform.sv" "$root/rtl/sss_search.sv" \
   "$root/rtl/sss_intake.sv" "$root/rtl/sss_detector.sv" "$root/rtl/cell_table.sv" \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \

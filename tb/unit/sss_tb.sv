@@ -135,6 +135,7 @@ module sss_tb;
   cell_table table_dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .enable_start     (enable_start),
     .cell_valid       (cell_valid),
     .cell_pci         (cell_pci),
@@ -1291,6 +1292,7 @@ module sss_tb;
   cell_table full_table (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .enable_start     (1'b0),
     .cell_valid       (full_cell_valid),
     .cell_pci         (full_cell_pci),
