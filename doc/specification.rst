@@ -154,7 +154,10 @@ loop update in the top.
 
 The unit has three register stages and accepts one operation per clock. An
 operation entered in cycle t gives its result and flags in cycle t + 3. The
-work of each stage is given in the following table.
+data registers of stages 1 and 2 are clocked through clock gates that open
+only for a valid operation, since both users leave the unit idle for most
+clocks. The result register keeps the last result until the next operation
+reaches it. The work of each stage is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -958,8 +961,9 @@ of ``irq`` and of the core-in-reset level, all through ``csm_sync``.
 
 Clock gates are explicit ``csm_clock_gate`` instances of sg13g2_slgcp_1. They
 are placed on the decimator stages, the correlators, the SSS detector, the
-cell-table logic and the register banks. In shift mode each gate is forced
-on through its test enable.
+cell-table logic, the register banks and the first two stages of every
+``csm_maf``, including the loop slices' at the top. In shift mode each gate
+is forced on through its test enable.
 
 SRAM Clocks
 -----------
