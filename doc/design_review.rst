@@ -179,7 +179,7 @@ The findings of the architecture review are given in the following table.
        registered at its pins.
      - placed and routed timing at both corners, with the SRAM clock
        arrivals reported
-     - run, partly met: band-route-7 clocks the partition's SRAMs 0.505 to 0.544 ns early at the slow corner after routing and repair, short of 0.7 ns, and top-route-7 the strip's SRAMs 0.661 and 0.675 ns early; routed timing at every corner passes sign-off's slack check (band-signoff-8, top-signoff-10)
+     - run, partly met: band-route-9 clocks the partition's SRAMs 0.512 to 0.703 ns early at the slow corner after routing and repair, three of four short of 0.7 ns, and top-route-10 the strip's SRAMs 0.683 and 0.737 ns early; routed timing at every corner passes sign-off's slack check (band-signoff-10, top-signoff-13)
    * - SSS copy deadline misstated
      - A symbol starting at S is overwritten at S + 256, so the copy
        window is S + 127 to S + 255, and at 48-clock slots the copy takes

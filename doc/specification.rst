@@ -1841,36 +1841,13 @@ are listed in the following table.
        both resets inactive.
 
 The nine runs simulate about 1,372,000 ``clk_core`` cycles in all, of
-which queue_full takes 634,000. Sign-off's bench check timed them at 61 s
-beside a job of 8 threads, about 22,400 cycles per second. This does not
-meet the aim of 40 s for all runs together, which gate-level simulation and
-mutation testing need because they repeat the runs many times. The figures
-that show why are given in the following table. They were measured with
-callgrind on the hypotheses run.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Figure
-     - Value
-   * - Instructions per ``clk_core`` cycle
-     - 188,000
-   * - Of which the design's evaluation at the two clock edges
-     - about 178,000
-   * - Of which the bench's processes and their resumption
-     - about 10,000
-   * - Evaluations per cycle, pclk running
-     - 2.9
-   * - Evaluations per cycle, pclk stopped between transfers
-     - 2.4, for about 3% fewer instructions
-
-Each evaluation recomputes the enables and triggers of about 50 gated
-clocks per partition, whatever the partitions do, so the time per cycle is
-nearly the same in every run and a run's time follows its cycle count. The
-bench waits by delay and by strobe count rather than clock by clock, and
-pclk runs throughout, since stopping it gained too little to change how
-the APB side is clocked.
+which queue_full takes 634,000. Sign-off's bench check timed them at 36.8 s
+for the partition and 36.4 s for the top, within the aim of 40 s for all
+runs together, which gate-level simulation and mutation testing need
+because they repeat the runs many times. They took 60 s before the data
+stages of ``csm_maf`` were clock-gated (Multiply-Add): the eight units then
+evaluated both stages in every cycle, though they idle for most of them,
+and took 29% of the simulation time. A run's time follows its cycle count.
 
 queue_full fills the queue with the summaries of 122 bursts, 4 words at
 the end of each window of at least 1,024 strobes, which is 468,480 cycles

@@ -715,6 +715,94 @@ it differs from the RTL commit.
      - n/a
      - d45d2d5 (bench c4a1f24)
      - no
+   * - band-mutants-9
+     - bench, coverage and mutants only, the tool row tried again (24 of 30, unchanged)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d45d2d5 (bench 64b5874, at 442170d)
+     - no
+   * - band-mutants-10
+     - bench, coverage and mutants only, csm_maf with gated data stages: bench 36.8 s, 25 of 30
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fb7bfaa
+     - no
+   * - top-mutants-1
+     - bench, coverage and mutants only at the top, csm_maf with gated data stages: bench 36.4 s, passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fb7bfaa
+     - no
+   * - band-route-9
+     - partition to GDS with the gated csm_maf
+     - +0.255
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 54% (1,241,487 um2)
+     - 64,171
+     - fb7bfaa
+     - no
+   * - band-signoff-10
+     - sign-off on band-route-9, OPEN on mutants (tool row)
+     - +0.436
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - see project-checks-12
+     - 48,591 logic cells
+     - fb7bfaa
+     - documents only
+   * - top-route-9
+     - top with the gated csm_maf, failed in the setup round (RSZ-0074) on gated branches 1.6 ns late
+     - -0.129 (hold stage)
+     - -0.157
+     - +0.061
+     - 0
+     - 0
+     - n/a
+     - 49,334
+     - fb7bfaa
+     - no
+   * - top-route-10
+     - top to GDS with its gates hung on register-tree taps
+     - +0.083 (functional, setup_eco)
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - n/a
+     - 49,567
+     - fb7bfaa (flow 0fcd92d)
+     - no
+   * - top-signoff-13
+     - sign-off on top-route-10, OPEN on size and levels
+     - +0.415
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - n/a
+     - 36,903 logic cells
+     - fb7bfaa (flow 0fcd92d, checks fa2753c)
+     - no
 
 Records
 =======
@@ -792,26 +880,32 @@ Each run that decided something has a short record, listed below.
        twelfth top sign-off
    * - `sss_rounding_1.rst <sss_rounding_1.rst>`_
      - SS-RSRP of later members of a shared capture against the model
+   * - `maf_gating_1.rst <maf_gating_1.rst>`_
+     - Clock gates on the multiply-add data stages, top gates on
+       register-tree taps, tenth partition and thirteenth top sign-off
 
-The sign-off logs of the last runs are excerpted in ``band_signoff_9.txt``
-and ``top_signoff_12.txt`` (earlier ``band_signoff_8.txt``,
+The sign-off logs of the last runs are excerpted in ``band_signoff_10.txt``
+and ``top_signoff_13.txt`` (earlier ``band_signoff_9.txt``,
+``top_signoff_12.txt``, ``band_signoff_8.txt``,
 ``top_signoff_11.txt``, ``top_signoff_10.txt``,
 ``top_signoff_9.txt``,
 ``band_signoff_7.txt``, ``top_signoff_7.txt``,
 ``band_signoff_6.txt``, ``top_signoff_6.txt``, ``band_signoff_5.txt``,
 ``top_signoff_5.txt``, ``band_signoff_4.txt``, ``band_signoff_2.txt`` and
 ``top_signoff_1.txt``), and flat timing across the levels in
-``flat_timing_7.txt`` (earlier ``flat_timing_6.txt`` to
+``flat_timing_8.txt`` (earlier ``flat_timing_7.txt`` to
 ``flat_timing_1.txt``); the project checks on the last runs are in
-``project_checks_11.txt`` (earlier ``project_checks_10.txt`` and
-``project_checks_9.txt``); the mutants of the partition's current bench are
-in ``band_mutants_8.txt`` (earlier ``band_mutants_7.txt``); placement excerpts are in ``band_place_5.txt``
+``project_checks_12.txt`` (earlier ``project_checks_11.txt`` to
+``project_checks_9.txt``); the mutants of the current RTL and bench are
+in ``band_mutants_10.txt`` and ``top_mutants_1.txt`` (earlier
+``band_mutants_9.txt`` to ``band_mutants_7.txt``); the top's cells by unit
+are in ``top_size_1.txt``; placement excerpts are in ``band_place_5.txt``
 and ``top_place_6.txt`` (written by ``scripts/run_excerpt.sh``), earlier
 ones in ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made
 with ``--record`` write their figures to ``signoff.csv``, one row per
 level and figure, so that it holds the last recorded run of each level
-(now band-signoff-9 and top-signoff-12). The pictures of the finished layouts are ``csm_band_final.png``
-(band-route-6) and ``liard_csm_final.png`` (top-route-5), and of the
+(now band-signoff-10 and top-signoff-13). The pictures of the finished layouts are ``csm_band_final.png``
+(band-route-9) and ``liard_csm_final.png`` (top-route-10), and of the
 placements ``csm_band_placed.png`` (band-route-5) and
 ``liard_csm_placed.png`` (top-route-5). In the pictures, registers are red, loop-slice
 registers purple, buffers and inverters orange, other logic grey, SRAMs
