@@ -1059,6 +1059,17 @@ following table.
        from its clock pin at the slow corner, which the partition's
        abstract gives
 
+The top also has a step of its own after the tree
+(``flow/liard_csm_cts.tcl``). The tree builder gives the loop slices'
+clock gates a tree of their own and balances their clock pins, not their
+registers, so the gated registers came 0.25 to 0.59 ns after the register
+mean, and 1.6 ns after it once extracted. The step hangs every gate through
+an sg13g2_buf_8 on the register-tree net near it whose driver arrives
+earlier by the gate's lag, within 0.12 ns and 1,500 um, then moves that
+buffer's input in up to three measured rounds while the lag exceeds
+0.12 ns, removes the gates' own tree and repairs setup and hold as the
+stage does.
+
 The tree is mended again on the routed database by the eco stage, which
 sets the partition pads again on the extracted routes, splits fanout and
 buffers far sinks and any register over 0.16 ns of clock slew at the slow
