@@ -347,3 +347,44 @@ proc delay_register_tree {count buffer_master} {
     [feed_pin_net [get_full_name [lindex $loads 0]]] setSigType CLOCK
   }
 }
+
+# Clock sinks below a net, through its buffers.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || ![string match {*_buf_*} [$master getName]]} {
+      lappend sinks $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[clock_sinks [$output getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The nearest tap within the window of a target arrival, else the nearest
+# in arrival within reach.
+proc best_tap {taps target pin_x pin_y window reach} {
+  set best {}
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set error    [expr {abs($arrival - $target)}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set cost [expr {$error <= $window ? $distance : 1e9 + $error}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival $x $y]
+    }
+  }
+  return $best
+}

@@ -65,27 +65,6 @@ set gate_buffer       sg13g2_buf_4
 set gate_buffer_delay 0.11
 set gate_buffer_limit 4
 
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock] || ![string match {*_buf_*} [$master getName]]} {
-      lappend sinks $iterm
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend sinks {*}[clock_sinks [$output getNet]]
-      }
-    }
-  }
-  return $sinks
-}
-
 # Midway between early and late arrival at the slow corner, in ns, as the
 # register mean is measured.
 proc pin_arrival {iterm} {
@@ -200,25 +179,6 @@ proc tree_taps {} {
     lappend taps [list $net [get_property $pin arrival_max_rise] $x $y]
   }
   return $taps
-}
-
-# The nearest tap within the window of a target arrival, else the nearest
-# in arrival within reach.
-proc best_tap {taps target pin_x pin_y window reach} {
-  set best {}
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    set error    [expr {abs($arrival - $target)}]
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance > $reach} {
-      continue
-    }
-    set cost [expr {$error <= $window ? $distance : 1e9 + $error}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $arrival $x $y]
-    }
-  }
-  return $best
 }
 
 set taps [tree_taps]

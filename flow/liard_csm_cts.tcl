@@ -31,27 +31,6 @@ set tap_buffer_delay 0.15
 set tap_window       0.12
 set tap_reach        1500.0
 
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock] || ![string match {*_buf_*} [$master getName]]} {
-      lappend sinks $iterm
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend sinks {*}[clock_sinks [$output getNet]]
-      }
-    }
-  }
-  return $sinks
-}
-
 proc iterm_arrival {iterm} {
   return [feed_pin_arrival [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
@@ -84,25 +63,6 @@ proc register_taps {} {
     lappend taps [list $net [iterm_arrival $driver] $x $y]
   }
   return $taps
-}
-
-# The nearest tap within the window of a target arrival, else the nearest
-# in arrival within reach.
-proc best_tap {taps target pin_x pin_y window reach} {
-  set best {}
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    set error    [expr {abs($arrival - $target)}]
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance > $reach} {
-      continue
-    }
-    set cost [expr {$error <= $window ? $distance : 1e9 + $error}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $arrival $x $y]
-    }
-  }
-  return $best
 }
 
 # Buffers of the gates' own tree left without a load.
