@@ -78,6 +78,8 @@ Done:
 - The partition's sign-off (band-signoff-10) passes 27 checks, rtl, DRC and LVS among them; only mutants is open, on a
   tool row. The top's sign-off (top-signoff-13) passes 28 checks; size and levels are open. Both ran in the workspace,
   so the lock check passes in both. `make handoff` wrote the views of both levels from band-route-9 and top-route-10.
+  After commit ff6f71e moved two shared clock procs into `flow/clock_report.tcl`, `make liard_csm-abstract` rebuilt
+  both levels from the tree stage, and every netlist, Liberty view, LEF and stage summary was byte-identical.
 - Flat timing across the levels passes at both corners in both modes (`runs/flat_timing_8.txt`).
 - Scan flush and four-state reset simulation of both placed netlists pass (`make gate-sims` on band-route-9 and
   top-route-10), and sign-off's gatesim check passes at both levels.
@@ -89,7 +91,8 @@ Done:
   and top-signoff-13; only rc_correlation fails, at both levels
   (`runs/project_checks_12.txt`). The mutant proofs run in CI too. Coverage is in CI. CI runs the test command in three
   lanes side by side; `.ci/run` with an empty HOME in a fresh clone of commit fa2753c passed 18 of 18 steps
-  in 919 s, beside the top's sign-off run (later commits change only documents and run records).
+  in 919 s, beside the top's sign-off run (later commits change documents, run records and the place of two flow
+  procs).
 
 Open, each with its figure in `signoff/pending` where the sign-off command judges it:
 - Partition mutants: 25 of 30 caught with the RTL and bench of commit fb7bfaa (band-mutants-10, band-signoff-10),
