@@ -8,7 +8,7 @@ STAGES  := synth floorplan scan pdn gplace place cts grt route eco hold setup_ec
 export THREADS
 
 .PHONY: gate-sims all kit test bench unit-tests lint flow-ci floorplan-check images signoff handoff handoff-check clean \
-        $(foreach s,$(STAGES) abstract,csm_band-$(s) liard_csm-$(s))
+        $(foreach s,$(STAGES) abstract signoff,csm_band-$(s) liard_csm-$(s))
 
 all: liard_csm-finish
 
@@ -87,11 +87,21 @@ liard_csm-abstract: liard_csm-finish
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 # Both levels from the committed sources to GDS, the sign-off command on
-# each level, partition first, then the project's own checks.
-signoff: liard_csm-finish
-	signoff run signoff/csm_band.toml  --out build/signoff/csm_band
-	signoff run signoff/liard_csm.toml --out build/signoff/liard_csm
+# each level, then the project's own checks. The partition's sign-off runs
+# beside the top's flow under make -j 2. A level that is not signed off
+# leaves its exit status in build/signoff, the rest still runs, and the
+# target fails at the end.
+signoff: csm_band-signoff liard_csm-signoff
 	scripts/project_checks.sh
+	@for level in csm_band liard_csm; do echo "signoff: $$level exit status $$(cat build/signoff/$$level.exit)"; done
+	@test "$$(cat build/signoff/csm_band.exit build/signoff/liard_csm.exit | tr -d '\n')" = 00
+
+csm_band-signoff: csm_band-finish
+	@mkdir -p build/signoff
+	signoff run signoff/csm_band.toml  -j $(THREADS) --record --out build/signoff/csm_band;  echo $$? > build/signoff/csm_band.exit
+
+liard_csm-signoff: liard_csm-finish csm_band-signoff
+	signoff run signoff/liard_csm.toml -j $(THREADS) --record --out build/signoff/liard_csm; echo $$? > build/signoff/liard_csm.exit
 
 # Views for chip integration, one folder per level: GDS, LEF, netlist,
 # SPEF and Liberty per corner, and SDC per mode and corner with every port

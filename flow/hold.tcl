@@ -53,6 +53,11 @@ set feed_nets [balance_partition_feeds [partition_clock_pins $hardened $root_dir
 # sign-off holds them. On the nominal extraction the partition read
 # +0.094 ns and on the slow corner's -0.259 ns, where weak gates drive
 # long wires (band-route-3).
+# Capacitance and slew are repaired on these extracted wires too. The eco
+# stage repairs them before its new nets are routed: on top-route-11 its
+# port buffer for apb_prdata[25] drove 759.4 fF of routed wire.
+repair_design -slew_margin 5 -cap_margin 5
+
 set test_pins [get_ports -quiet {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin $setup_stage_margin -sequence "sizeup,swap,split"

@@ -40,6 +40,10 @@ if {$hardened ne ""} {
 
 set before [cell_states]
 global_route -start_incremental
+
+# Capacitance and slew on this round's extraction
+repair_design -slew_margin 5 -cap_margin 5
+
 # On top-route-11 a buffer move stopped with RSZ-0074 on a net whose
 # global route reached 1 of its 5 pins after the hold stage's reroute.
 # The round then goes on with sizing and pin swaps alone.

@@ -167,7 +167,7 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make test` | The test command that CI runs: sign-off function checks with coverage and mutants on both levels, the partition flow through global placement with its checks, early sign-off of both levels, the floorplan check and its self-test, the project checks' self-tests, the mutant proofs, lint and the unit benches. It ends with `N passed, N failed`. |
 | `make csm_band-finish` | The partition from RTL to GDS (2,411 s on 8 threads in band-route-9; from the tree stage 2,718 s in band-route-10, and the top another 2,934 s from its floorplan in top-route-11). |
 | `make liard_csm-finish` | The partition, its abstract, then the top to GDS. |
-| `make signoff` | Both levels to GDS, the sign-off command on each level, then `scripts/project_checks.sh`. |
+| `make -j 2 signoff` | Both levels to GDS, the sign-off command on each level (the partition's beside the top's flow), then `scripts/project_checks.sh`; fails unless both levels exit 0. |
 | `make handoff` | The hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and a stand-alone SDC per mode and corner (`scripts/handoff_sdc.tcl`). |
 | `make handoff-check` | The hand-off views read back in OpenROAD, KLayout and OpenSTA, each check first seen to fail on a planted fault (`doc/integration.rst`). |
 | `make bench` | The top-level testbench's runs in Verilator. |
