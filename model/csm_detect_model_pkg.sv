@@ -12,6 +12,7 @@ package csm_detect_model_pkg;
   localparam int    HISTORY_SIZE     = 256;
   localparam int    WINDOW           = 128;
   localparam int    HALF_FRAME       = csm_pkg::HALF_FRAME_SAMPLES;
+  localparam int    TIMER_RANGE      = 16384;
   localparam int    SSS_OFFSET       = 147;
   localparam int    RSSI_STROBES     = 2048;
   localparam int    RSRP_SHIFT       = 25;
@@ -78,6 +79,21 @@ package csm_detect_model_pkg;
 
   function automatic int timer_of(input int timer_phase, input int decimated_index);
     return (timer_phase + decimated_index - 1) % HALF_FRAME;
+  endfunction
+
+  // Timer value 'samples' decimated samples after 'loaded' was loaded. A
+  // value of 9,600 or more counts on to 16,383 before the timer wraps to 0.
+  function automatic int timer_after(input int loaded, input int samples);
+    if (loaded < HALF_FRAME)
+      return ((loaded + samples) % HALF_FRAME + HALF_FRAME) % HALF_FRAME;
+    if (samples < TIMER_RANGE - loaded)
+      return loaded + samples;
+    return (samples - (TIMER_RANGE - loaded)) % HALF_FRAME;
+  endfunction
+
+  // timing that a detection reports for its peak's timer value
+  function automatic int detection_timing(input int timer);
+    return timer >= HALF_FRAME ? timer - HALF_FRAME : timer;
   endfunction
 
   // RSSI_ADVANCE: the group delay rounded

@@ -416,7 +416,7 @@
       if (first_sample[p] || timer_load_pending[p])
         current_timer[p] = timer_load_value[p];
       else
-        current_timer[p] = (current_timer[p] + 1) % HALF_FRAME;
+        current_timer[p] = csm_detect_model_pkg::timer_after(current_timer[p], 1);
       first_sample[p] = 1'b0;
       timer_load_pending[p] = 1'b0;
     end

@@ -147,13 +147,15 @@
     // partition 2 its cell 2 samples late is taken and the one 3 early is not.
     // SSS_THRESHOLD 2^34 on partition 0 discards its cell (ratio about 10).
     // SSS_THRESHOLD 0 on partition 1 gives a zero limit, so its cell passes
-    // as at the reset value.
+    // as at the reset value. Partition 1 plays both rounds in a timer pass
+    // above 9,599, so its detections take their timing less 9,600.
     round_index_map[0] = 2;
     round_index_map[1] = 3;
     band_write(2, SSB_TOLERANCE, 32'd2);
     band_discard[0] = 1'b1;
     band_write(0, SSS_THRESHOLD, 32'h0061_8000);
     band_write(1, SSS_THRESHOLD, 32'h0);
+    round_timer_pass[1] = 1'b1;
     play_ssbs(8'h01);
     band_discard[0] = 1'b0;
     band_write(0, SSS_THRESHOLD, 32'h003F_E000);
@@ -164,6 +166,7 @@
     band_write(3, SSS_THRESHOLD, 32'h007F_8000);
     play_ssbs(8'h02);
     band_discard[3] = 1'b0;
+    round_timer_pass[1] = 1'b0;
     band_write(3, SSS_THRESHOLD, 32'h003F_E000);
 
     // fewer than 16 cells in every table
@@ -1880,11 +1883,12 @@
     // PSS_THRESHOLD 0 makes every correlation a candidate. Across the
     // timer's wrap no peak is on an SSB position, so every detection is a
     // drop and no cell is passed. A threshold of 2^64 then saturates the
-    // limit, and no correlation is a candidate.
+    // limit, and no correlation is a candidate. Partition 3 wraps after
+    // 16,383 instead of 9,599.
     hold_bands();
     for (int p = 0; p < NUM_BANDS; p++) begin
       band_write(p, PSS_THRESHOLD, 32'h0);
-      band_write(p, TIMER_PHASE, 32'(HALF_FRAME - 40));
+      band_write(p, TIMER_PHASE, 32'((p == 3 ? csm_detect_model_pkg::TIMER_RANGE : HALF_FRAME) - 40));
       reg_write(band_address(p, DROPS), 32'h0);
     end
     release_bands();

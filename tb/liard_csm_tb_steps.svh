@@ -255,6 +255,7 @@
   int          round_timer_phase [NUM_BANDS];
   int          round_index_forced = -1;
   int          round_timer_offset = 0;
+  bit          round_timer_pass  [NUM_BANDS] = '{default: 1'b0};
   int          round_rssi_strobe [NUM_BANDS];
   int          round_index_map   [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
   bit          band_discard      [NUM_BANDS];
@@ -433,11 +434,12 @@
     return history.size() > 0 ? history[0].value : 0;
   endfunction
 
+  // timing that a detection at sample n reports
   function automatic int timer_at(input int p, input int n);
     int from_index;
     int value;
     value = setting_at(timer_history[p], n, from_index);
-    return ((value + n - from_index) % HALF_FRAME + HALF_FRAME) % HALF_FRAME;
+    return csm_detect_model_pkg::detection_timing(csm_detect_model_pkg::timer_after(value, n - from_index));
   endfunction
 
   // a setting written while the bands are held applies from the next sample
@@ -950,6 +952,17 @@
         band_write(p, PSS_THRESHOLD, {8'h0, band_pss_threshold[p]});
       noise_power[p] = $pow(10.0, real'(band_noise_cdb[p]) / 1000.0);
       timer[p] = (timer_of_line(p, start_line) + timer_shift + round_timer_offset + HALF_FRAME) % HALF_FRAME;
+
+      // A partition with round_timer_pass set takes its timer 9,600 higher,
+      // so that the round runs in the pass up to 16,383 and every detection
+      // reports its timer less 9,600. The pass must outlast the round and
+      // its wait, since round_timer_phase below holds only while it runs.
+      if (round_timer_pass[p]) begin
+        timer[p] += HALF_FRAME;
+        if (csm_detect_model_pkg::TIMER_RANGE - timer[p] < (end_line - start_line) / 16 + (limit_cycles + 3600) / 60)
+          fail($sformatf("bench timeline: partition %0d timer %0d leaves its pass within the round", p, timer[p]));
+      end
+
       reg_write(band_address(p, DETECT_COUNT), 32'h0);
       band_write(p, TIMER_PHASE, 32'(timer[p]));
       if (round_chain) begin
