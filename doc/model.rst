@@ -159,6 +159,13 @@ the field does. The positions of case A lie at least 823 samples apart, from
 411 to 6994, so no two windows overlap and no window reaches past either end
 of the half frame.
 
+``timer_after(v, n)`` gives the timer n decimated samples after v was
+loaded. A value of 9,600 to 16,383 counts on to 16,383 before the timer
+wraps to 0 (interface specification, Section 4.5). ``detection_timing``
+gives the timing that a detection reports for a peak timer, which is the
+timer less 9,600 above 9,599. ``timer_of`` and ``find_peak`` take the phase
+modulo 9,600, so they hold within such a pass but not across its end.
+
 5.2 Shared Capture
 ------------------
 
@@ -309,6 +316,9 @@ correct run. The self-test checks the following.
 * The PSS sign references against a double-precision evaluation.
 * The SSB lookup at tolerances 4, 128 and 255, at 255 and 256 samples off,
   and at index 7 with and without L = 8.
+* The timer's wrap after 9,599 and after 16,383, the period that follows
+  a pass, and the detection timing in and below the pass. ``+break=120`` to
+  ``+break=125`` corrupt these one at a time.
 * Cases workload, hypotheses and peak_early at SSB_TOLERANCE 4, and
   collisions at 4 and 128: the format version and NUM_HYP words, every cell
   on its position or off every position as its least tolerance says, every
@@ -327,10 +337,11 @@ correct run. The self-test checks the following.
 * Collisions at SSB_TOLERANCE 4 with cancellation off: exactly one cell, PCI
   905, is unresolved.
 
-The last run gave ``137 passed, 0 failed``, with the stored bins within 2.42
+The last run gave ``143 passed, 0 failed``, with the stored bins within 2.42
 LSB and SS-RSRP within 0.0215 dB of double precision (collisions). The
-corrupted runs failed 1 and 17 checks, and ``+break=100``, ``+break=107``
-and ``+break=111`` each failed 1. The NUM_HYP = 1 and NUM_HYP = 3 checks
+corrupted runs failed 1 and 17 checks, ``+break=100``, ``+break=107``
+and ``+break=111`` each failed 1, and so did each of ``+break=120`` to
+``+break=125``. The NUM_HYP = 1 and NUM_HYP = 3 checks
 below were made before the integer SSS path was added. With ``NUM_HYP = 1`` in a copy of ``csm_pkg`` and the cases
 regenerated for it, the self-test also gave ``109 passed, 0 failed``, and with
 those cases against ``NUM_HYP = 3`` it failed. A model copy with the

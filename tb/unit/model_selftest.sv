@@ -467,6 +467,19 @@ module model_selftest;
   endtask
 
   // ==========================================================================
+  // Timer wraps after 9,599 and after 16,383
+  // ==========================================================================
+
+  task automatic timer_wrap();
+    check_count("timer half-frame wrap",    timer_after(9599, 1),               int'(expected(120, 24'd0)));
+    check_count("timer pass from 9,600",    timer_after(9600, 6783),            int'(expected(121, 24'd16383)));
+    check_count("timer pass ends",          timer_after(9600, 6784),            int'(expected(122, 24'd0)));
+    check_count("timer period after pass",  timer_after(12992, 3392 + 9605),    int'(expected(123, 24'd5)));
+    check_count("detection timing in pass", detection_timing(16383),            int'(expected(124, 24'd6783)));
+    check_count("detection timing below",   detection_timing(9599),             int'(expected(125, 24'd9599)));
+  endtask
+
+  // ==========================================================================
   // SSS integer arithmetic: table, hand-worked roundings
   // ==========================================================================
 
@@ -673,6 +686,7 @@ module model_selftest;
     front_direct(40000, 32'hD6A5_5A5B);
     pss_references();
     ssb_lookup();
+    timer_wrap();
     sss_arithmetic();
     test_case("workload", SSB_TOLERANCE_RESET, 9);
     test_case("hypotheses", SSB_TOLERANCE_RESET, HYPOTHESIS_CELLS);
