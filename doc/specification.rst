@@ -2066,7 +2066,10 @@ following table.
        At SSB_TOLERANCE 2, partition 2 takes its cell 2 samples late and
        not its cell 3 samples early. SSS_THRESHOLD 2^34 on partition 0 and
        2^64 on partition 3 discard their cells, and SSS_THRESHOLD 0 on
-       partition 1 passes its cell as the reset value does. No partition
+       partition 1 passes its cell as the reset value does. Partition 1
+       takes both rounds with TIMER_PHASE 9,600 above the others', in the
+       timer's pass up to 16,383, so its detections report their timer
+       less 9,600 (interface specification, Section 4.5). No partition
        counts a table-full drop, SLOT_HWM is exactly 48 on every
        partition, and the loop state matches the model. The run prints
        the figures below and gives the activity for power.
@@ -2184,8 +2187,9 @@ following table.
        SSS_THRESHOLD and BURST_CTRL. With traffic, the queue level and
        burst-closed and saturation bits of IRQ_STATUS, their clear, and
        ``irq``. SLOT_HWM is exactly 34 before its clear. Across the
-       wrap of the timer, PSS_THRESHOLD 0 gives capture drops only and no
-       detection. PSS_THRESHOLD 2^64 then runs for 8 samples, and
+       wrap of the timer, after 9,599 on partitions 0 to 2 and after
+       16,383 on partition 3, PSS_THRESHOLD 0 gives capture drops only and
+       no detection. PSS_THRESHOLD 2^64 then runs for 8 samples, and
        TIMER_PHASE reads the timer of the newest sample. Partition 1
        repeats partition 0 throughout. At the end, SSB 0 is played twice
        after a restart with its peak off every SSB position: at the
@@ -2248,9 +2252,10 @@ are listed in the following table.
        runs keep SSB positions out of that noise. Where a run does not,
        a noise cell at the next SSB position fails the run.
    * - Timer wrap
-     - The PSS detector's half-frame wrap yields only timer values below
-       120, off every SSB position for TIMER_PHASE within 0 to 9,599. Such
-       peaks are counted but never recorded.
+     - A detection whose window crosses the half-frame wrap takes a timing
+       below 120, off every SSB position, so it is counted but never
+       recorded. Only workload's pass above 9,599 brings the PSS
+       detector's subtraction of 9,600 onto SSB positions.
    * - Cell-table additions
      - The cell table's ``csm_maf`` only adds nonnegative values with
        B = 1.0, where a rounding carry always comes with the leading-one
@@ -2280,7 +2285,8 @@ heavier load took 42.9 s. Before queue_full's second crowd round the runs
 took 36.8 s and 36.4 s. They took 60 s before the data
 stages of ``csm_maf`` were clock-gated (Multiply-Add): the eight units then
 evaluated both stages in every cycle, though they idle for most of them,
-and took 29% of the simulation time. A run's time follows its cycle count.
+and took 29% of the simulation time. A run's time follows its cycle count,
+and workload's timer pass on partition 1 adds no cycles.
 
 queue_full fills the queue with the summaries of 122 bursts, 4 words at
 the end of each window of at least 1,024 strobes, which is 468,480 cycles

@@ -936,6 +936,28 @@ it differs from the RTL commit.
      - n/a
      - fb7bfaa (flow 3b6f1f3)
      - no
+   * - band-mutants-12
+     - bench, coverage and mutants with workload's timer pass: timer_sum[4] caught, square_tag[0] proof did not end, 25 of 30, bench 60 s under load
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fb7bfaa (bench 41867ea)
+     - no
+   * - band-mutants-13
+     - band-mutants-12 repeated: 25 of 30 again, square_tag[0] proof did not end, bench 67 s under load
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fb7bfaa (bench df0a92f)
+     - specification text
 
 Records
 =======
@@ -1031,6 +1053,9 @@ Each run that decided something has a short record, listed below.
    * - `handoff_check_1.rst <handoff_check_1.rst>`_
      - Hand-off views read back, stand-alone SDC, the top's Liberty views
        against the flat netlist
+   * - `timer_pass_1.rst <timer_pass_1.rst>`_
+     - Top-level bench through the timer's pass above 9,599, the
+       timer_sum[4] mutant caught
 
 The sign-off logs of the last runs are excerpted in ``band_signoff_11.txt``
 and ``top_signoff_14.txt`` (earlier ``band_signoff_10.txt``,
@@ -1046,9 +1071,10 @@ and ``top_signoff_14.txt`` (earlier ``band_signoff_10.txt``,
 ``flat_timing_1.txt``); the project checks on the last runs are in
 ``project_checks_13.txt`` (earlier ``project_checks_12.txt`` to
 ``project_checks_9.txt``); the mutants of the current RTL and bench are
-in ``band_signoff_11.txt``, ``top_signoff_14.txt`` and, for the
+in ``band_mutants_12.txt`` and ``band_mutants_13.txt`` (workload's timer
+pass), earlier ``band_signoff_11.txt``, ``top_signoff_14.txt`` and, for the
 bit-exact SSS bench, band-mutants-11 (figures in ``runs/clock_flow_1.rst``),
-earlier ``band_mutants_10.txt`` and ``top_mutants_1.txt`` (earlier
+and before them ``band_mutants_10.txt`` and ``top_mutants_1.txt`` (earlier
 ``band_mutants_9.txt`` to ``band_mutants_7.txt``); the cells by unit
 are in ``band_size_1.txt`` and ``top_size_1.txt``; the SRAM lead windows are in
 ``sram_lead_2.txt`` (earlier ``sram_lead_1.txt``); the guide RC estimate on the
