@@ -354,6 +354,29 @@ are given in the following table.
        written, as the partition's do.
      - ``make handoff-check`` (handoff-check-1, handoff-check-2)
      - run; figures in handoff-check-2
+   * - Port buffer left driving a routed wire beyond its limits
+     - On top-route-11 the eco stage's port buffer for apb_prdata[25], an
+       sg13g2_buf_1 placed 576 um from its port, drove 759.4 fF of routed
+       wire, with 4.752 ns of slew at the slow corner. The eco stage
+       repairs capacitance and slew before its new nets are routed, and
+       no later stage repaired them.
+     - medium
+     - The hold stage and each setup round run repair_design, with 5%
+       margins on capacitance and slew, on their own extracted wires
+       before timing repair.
+     - sign-off's electrical check at both levels (release-1-0)
+     - run: top-electrical-1 finds no pin over its limits at the top;
+       release-1-0 gives both levels' electrical verdicts
+   * - Top timing views characterised at an ideal port edge
+     - The top's Liberty views differ from its netlist by more than
+       0.030 ns at 449 port checks at the slow corner. Their arcs are
+       scalar, written at an ideal edge on each port, while the hand-off
+       SDC drives each input through an sg13g2_buf_2 into long port wires.
+     - medium
+     - Not fixed. Written at the SDC's port slews, the same netlist's view
+       leaves 131 such checks (liberty-slew-trial-1), mostly output hold.
+     - ``make handoff-check``, ``scripts/liberty_slew_trial.sh``
+     - open; listed in the integration notes
 
 
 Verification Findings
@@ -387,3 +410,16 @@ are given in the following table.
      - queue_full run (second crowd round at 352 strobes) and run
        crowd_phases (all 64 phases, ``tb/unit/run_crowd.sh``)
      - passes: queue_full run, 64 of 64 phases
+   * - Timer-wrap mutant out of the top bench's reach
+     - Sign-off's mutants check kept the PSS detector's timer_sum bit 4
+       mutant as a survivor, since liard_csm_tb wrote TIMER_PHASE only
+       within 0 to 9,599, where the wrap's subtraction gives values off
+       every SSB position.
+     - low
+     - The workload run writes partition 1's TIMER_PHASE 9,600 higher in
+       both rounds, so its detections take their timing through the
+       subtraction, and the registers run reads TIMER_PHASE after a wrap
+       at 16,383; the model follows the specified wrap (timer-pass-1).
+     - workload and registers runs; band-mutants-12 and band-mutants-13
+     - run: the mutant is caught by the workload run; the check still
+       reads 25 of 30, since the proof of another survivor did not end
