@@ -19,9 +19,11 @@ The tables marked as generated are written by
 ``scripts/integration_tables.py`` from the build (hand-off views, flow
 logs and sign-off reports) into ``doc/integration/``. Each names the runs
 that made its figures, and a rebuild refreshes them by running the script
-again. The views of this release come from band-route-9 and top-route-10,
-and the sign-off figures from band-signoff-10 and top-signoff-13. Neither
-level is signed off (Section 9).
+again. The views of release 1.0 come from band-route-11 and
+top-route-12, built from a clean checkout of commit e70b3ca, and the
+sign-off figures from band-signoff-12 and top-signoff-15 of the same run
+(release-1-0, ``runs/release_1_0.rst``). Neither level is signed off
+(Section 9).
 
 
 Outline and Pins
@@ -96,10 +98,10 @@ layout results of Section 7.
 
 Both figures are static drops with ideal supplies on every pin shape, so
 the top's figure holds the supply along the whole length of each
-TopMetal2 strap. The two levels' worst drops add to 2.31 mV (VSS), or
-0.21% of 1.08 V (band-signoff-10 and top-signoff-13). The chip must therefore hold VDD and VSS at the block's
-TopMetal2 straps, everywhere along them, within 30.1 mV (2.79%) of the
-slow corner's 1.08 V, counting its own grid and package. A chip that feeds
+TopMetal2 strap. The two levels' worst drops add to 2.95 mV (VSS), or
+0.27% of 1.08 V (band-signoff-12 and top-signoff-15). The chip must
+therefore hold VDD and VSS at the block's TopMetal2 straps, everywhere
+along them, within 29.4 mV (2.73%) of the slow corner's 1.08 V, counting its own grid and package. A chip that feeds
 the straps only at their ends adds the drop along the straps, which the
 specification plans at 13 mV at 120 mA and which was not measured.
 
@@ -122,13 +124,13 @@ headers of the hand-off SDC (Section 4.3).
 Inside the block the top's tree drives each partition's clock pin early
 by the partition's own mean (the ``csm_band`` row), so that the
 partitions' registers and the slices' registers meet within 150 ps. The
-top's register skew is 1.080 ns and the skew at its port registers
-0.261 ns (top-signoff-13). The figures of ``liard_csm`` count the drive of
-an sg13g2_buf_2 on the clock port, which its SDC sets for the view as
-well: without it the ``clk_core`` mean at the slow corner is 5.596 ns
-(view-fix-1 in ``runs/handoff_check_1.rst``). A chip that drives the pin
-harder sees the registers up to 0.35 ns earlier than the table says
-(Section 9).
+top's register skew is 0.782 ns and the skew at its port registers
+0.362 ns (top-signoff-15). The clock files and views of both levels are
+written with an ideal edge at the clock pin, with no driving cell. A chip
+whose tree gives the pin a slower edge sees the registers later than the
+table says: the hand-off SDC's sg13g2_buf_2 on the top's clock pins, for
+example, gives 0.29 ns (``clk_core``) and 0.34 ns (``pclk``) edges there
+(liberty-slew-trial-1, Section 9).
 
 
 Timing Views
@@ -170,9 +172,12 @@ constraints set a 5% derate early and late (``set_timing_derate -early
 0.15 ns clock edge. A derate applies to the views' clock-to-output tables
 but not to their check arcs, so a chip that times the block by its view
 with a 5% derate reads the block's input checks more optimistic than the
-netlist does (Section 8.2). The partition's constraints leave out their
-driving cells for the view (``::abstract_view``). The top's constraints do
-not, which is a cause of the miss in Section 8.2.
+netlist does (Section 8.2). Both levels' constraints leave out their
+driving cells when the views are written (``::abstract_view``), so every
+arc is characterised at an ideal edge on its port. OpenSTA writes the
+check and clock-tree arcs as scalars, which take no account of the edge
+that the chip's driver gives the pin. At the top, whose port wires are
+long, that is the cause of the miss in Section 8.2.
 
 The views were written with the installed kit's cell Liberty (revision
 0.1.4), and sign-off times with the flow platform's revision 0.1.3, whose
@@ -214,7 +219,7 @@ at its derated arrival, late for ``-max`` and early for ``-min``. The
 hand-off SDC counts from the mean that the views assume. On the netlist,
 sign-off therefore reads the input checks tighter and the output checks
 looser than the hand-off SDC, by the amounts in the following generated
-table (handoff-check-1, from the reference registers' arrivals).
+table (handoff-check-3, from the reference registers' arrivals).
 
 .. include:: integration/reference.rst
 
@@ -328,8 +333,8 @@ pins must be held at 0. ``test_mode`` is static in every mode. The shift
 SDC gives every port 10 ns of the 40 ns period. The Liberty views do not
 model shift mode, so shift timing at the chip needs the netlist and SPEF
 with ``<level>_shift_<corner>.sdc``. Sign-off timed shift mode at three
-corners at both levels, with 24.587 ns of setup and 0.086 ns of hold slack
-at the top (top-signoff-13), and ``make gate-sims`` shifts a pattern
+corners at both levels, with 24.265 ns of setup and 0.090 ns of hold slack
+at the top (top-signoff-15), and ``make gate-sims`` shifts a pattern
 through every chain of both placed netlists.
 
 
@@ -347,7 +352,7 @@ own nets in its route and eco stages. Whether the top's own input ports
 have diodes was not checked, so a chip net into the block should be
 repaired as if it met a plain gate input. Sign-off's antenna check passes at
 both levels but leaves out the partitions' inputs at the top, and
-``scripts/strict_antenna.sh`` found no marker in top-signoff-13's GDS with
+``scripts/strict_antenna.sh`` found no marker in top-signoff-15's GDS with
 the stricter deck of the sign-off command's notes.
 
 Keep-Out and Fill
@@ -440,14 +445,14 @@ fail. The checks are listed in the following table.
      - one input delay 0.5 ns larger
 
 The 30 ps bound of the Liberty check covers the drive of the clock port
-in the hand-off SDC, which the partition's views leave out, and the
-views' scalar check arcs,
-which take no account of the input's slew. The comparison is made with no
+in the hand-off SDC, which the views leave out, and the views' scalar
+check arcs, which take no account of the input's slew, on the
+partition's short port wires. The comparison is made with no
 derate, as the views are written. Reset inputs of the top are shown but
 not judged, since their ``set_max_delay -ignore_clock_latency`` bound has
 no equivalent in a Liberty view.
 
-The results of handoff-check-1 are listed in the following generated
+The results of handoff-check-3 are listed in the following generated
 table, as the largest difference of model slack minus flat slack over the
 judged ports.
 
@@ -474,27 +479,32 @@ its figure.
    * - Item
      - What the chip must know
    * - Sign-off
-     - Neither level is signed off. band-signoff-10 is OPEN on the
-       mutants check (a tool row) and top-signoff-13 on the top's size and
-       on the levels check that follows the partition.
+     - Neither level is signed off. band-signoff-12 is OPEN on the
+       mutants check, a tool row: sign-off's proof of one equivalent
+       mutant did not end under its CPU limit, so the check reads 25 of
+       30 against 26 needed. top-signoff-15 is OPEN only on the levels
+       check, which follows the partition. Every other check passes at
+       both levels.
    * - Top Liberty views
-     - They disagree with the flat netlist beyond the bound (Section 8.2,
-       APB hold the worst). One cause is that the
-       top's constraints set an sg13g2_buf_2 on the clock ports for the
-       view as well; a view written without it still differs by up to
-       0.34 ns (view-fix-1). Time the block flat until this is closed
-       (handoff-check-1).
-   * - Top size
-     - 36,903 cells against 30,000. It changes no view.
+     - They disagree with the flat netlist beyond the 30 ps bound at 449
+       port checks at the slow corner and 138 at the fast corner, by up
+       to 0.133 ns in setup and 0.379 ns in hold at slow (Section 8.2).
+       The views' scalar arcs are characterised at an ideal edge on each
+       port, while the top's inputs drive long port wires. Written at the
+       hand-off SDC's port slews, the view still missed at 131 checks,
+       mostly output hold (liberty-slew-trial-1). Time the top flat, with
+       its netlist and SPEF, until this is closed. The partition's views
+       meet the bound.
    * - Pre-route RC against extraction
      - Not met at either level. It concerns the next block's flow, not
        the views, which come from extraction.
-   * - SRAM clock lead
-     - Three partition SRAMs lead their registers by 0.512 to 0.558 ns
-       against the planned 0.7 ns; sign-off timing meets with it.
+   * - Bench time
+     - The bench's nine runs took 51.2 s as sign-off timed them in the
+       release run, beside other jobs, over its 40 s aim. It changes no
+       view.
    * - SS-RSRP of a later member of a common capture
-     - Up to 0.032 dB from the model at some NCO phases, within the
-       design's specified roundings.
+     - Up to 0.032 dB from the double-precision model at some NCO
+       phases, within the design's specified roundings.
    * - Rebuilds
      - GDS and SPEF files carry their write date, so rebuilds were
        compared by reports and sign-off figures, not byte for byte.
@@ -565,7 +575,7 @@ one capacitance per um for each layer can (``runs/rc_bound_1.rst``).
 were fitted on band-signoff-2, where the worst path drifted 0.32 ns from
 placement and 0.28 ns from the tree to sign-off, and are given in the
 following table. Their drift on the final runs is in the README
-(``scripts/wns_drift.py`` on band-route-9 and top-route-10).
+(``scripts/wns_drift.py`` on band-route-11 and top-route-12).
 
 .. list-table::
    :header-rows: 1

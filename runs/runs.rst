@@ -958,6 +958,94 @@ it differs from the RTL commit.
      - n/a
      - fb7bfaa (bench df0a92f)
      - specification text
+   * - top-electrical-1
+     - electrical check on a workspace build of the flow of e605e2e: no pin over its limits; the ten pending rows fail as stale
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fb7bfaa (flow e605e2e)
+     - pending of 3157ebe
+   * - liberty-slew-trial-1
+     - top's slow view written at the hand-off SDC's port slews: 131 faults against 449
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fb7bfaa (script a3c2f12)
+     - no
+   * - band-route-11
+     - partition to GDS from a clean checkout (release-1-0), hold and setup rounds repairing slew on extracted wires
+     - +0.180
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 53.90% (band-signoff-12)
+     - 64,162
+     - fb7bfaa (release e70b3ca)
+     - no
+   * - top-route-12
+     - top to GDS from a clean checkout (release-1-0)
+     - +0.111
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 85.10% (top-signoff-15)
+     - 49,370
+     - fb7bfaa (release e70b3ca)
+     - no
+   * - band-signoff-12
+     - sign-off on band-route-11, OPEN on mutants (tool row, 25 of 30)
+     - +0.509
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - see project-checks-14
+     - 48,591 logic cells
+     - fb7bfaa (release e70b3ca)
+     - no
+   * - top-signoff-15
+     - sign-off on top-route-12, OPEN on levels alone; electrical passes
+     - +0.518
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - see project-checks-14
+     - 36,903 logic cells
+     - fb7bfaa (release e70b3ca)
+     - no
+   * - project-checks-14
+     - project checks on the release: 9 of 11, rc_correlation at both levels; flat setup +0.111, hold +0.054
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fb7bfaa (release e70b3ca)
+     - no
+   * - handoff-check-3
+     - hand-off views of the release read back: LEF, GDS, SDC pass; top Liberty 449 and 138 faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fb7bfaa (release e70b3ca)
+     - no
 
 Records
 =======
@@ -1056,9 +1144,13 @@ Each run that decided something has a short record, listed below.
    * - `timer_pass_1.rst <timer_pass_1.rst>`_
      - Top-level bench through the timer's pass above 9,599, the
        timer_sum[4] mutant caught
+   * - `release_1_0.rst <release_1_0.rst>`_
+     - Release 1.0 from a clean checkout: both sign-off verdicts, the
+       project checks, the hand-off read-back and run times
 
-The sign-off logs of the last runs are excerpted in ``band_signoff_11.txt``
-and ``top_signoff_14.txt`` (earlier ``band_signoff_10.txt``,
+The sign-off logs of the last runs, those of release 1.0, are excerpted
+in ``band_signoff_12.txt`` and ``top_signoff_15.txt`` (earlier
+``band_signoff_11.txt``, ``top_signoff_14.txt``, ``band_signoff_10.txt``,
 ``top_signoff_13.txt``, ``band_signoff_9.txt``,
 ``top_signoff_12.txt``, ``band_signoff_8.txt``,
 ``top_signoff_11.txt``, ``top_signoff_10.txt``,
@@ -1067,9 +1159,9 @@ and ``top_signoff_14.txt`` (earlier ``band_signoff_10.txt``,
 ``band_signoff_6.txt``, ``top_signoff_6.txt``, ``band_signoff_5.txt``,
 ``top_signoff_5.txt``, ``band_signoff_4.txt``, ``band_signoff_2.txt`` and
 ``top_signoff_1.txt``), and flat timing across the levels in
-``flat_timing_9.txt`` (earlier ``flat_timing_8.txt`` to
+``flat_timing_10.txt`` (earlier ``flat_timing_9.txt`` to
 ``flat_timing_1.txt``); the project checks on the last runs are in
-``project_checks_13.txt`` (earlier ``project_checks_12.txt`` to
+``project_checks_14.txt`` (earlier ``project_checks_13.txt`` to
 ``project_checks_9.txt``); the mutants of the current RTL and bench are
 in ``band_mutants_12.txt`` and ``band_mutants_13.txt`` (workload's timer
 pass), earlier ``band_signoff_11.txt``, ``top_signoff_14.txt`` and, for the
@@ -1079,13 +1171,15 @@ and before them ``band_mutants_10.txt`` and ``top_mutants_1.txt`` (earlier
 are in ``band_size_1.txt`` and ``top_size_1.txt``; the SRAM lead windows are in
 ``sram_lead_2.txt`` (earlier ``sram_lead_1.txt``); the guide RC estimate on the
 rebuilt layouts is in ``rc_estimate_2.txt``; the hand-off read-back of the rebuilt
-layouts is in ``handoff_check_2.txt``; placement excerpts are in ``band_place_5.txt``
+layouts is in ``handoff_check_3.txt`` (earlier ``handoff_check_2.txt``),
+the top's electrical check on the workspace build in ``top_electrical_1.txt``
+and the top view's port-slew trial in ``liberty_slew_trial_1.txt``; placement excerpts are in ``band_place_5.txt``
 and ``top_place_6.txt`` (written by ``scripts/run_excerpt.sh``), earlier
 ones in ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made
 with ``--record`` write their figures to ``signoff.csv``, one row per
 level and figure, so that it holds the last recorded run of each level
-(now band-signoff-11 and top-signoff-14). The pictures of the finished layouts are ``csm_band_final.png``
-(band-route-9) and ``liard_csm_final.png`` (top-route-10), and of the
+(now band-signoff-12 and top-signoff-15). The pictures of the finished layouts are ``csm_band_final.png``
+(band-route-11) and ``liard_csm_final.png`` (top-route-12), and of the
 placements ``csm_band_placed.png`` (band-route-5) and
 ``liard_csm_placed.png`` (top-route-5). In the pictures, registers are red, loop-slice
 registers purple, buffers and inverters orange, other logic grey, SRAMs

@@ -1,30 +1,30 @@
 name,figure,value
 csm_band,bench_gain_latency,10
 csm_band,bench_slot_cycles,48
-csm_band,cell_area_um2,996724
+csm_band,cell_area_um2,996773
 csm_band,core_area_um2,2.30321e+06
 csm_band,die_area_um2,2.3704e+06
 csm_band,excepted_endpoints,0
 csm_band,exceptions,4
-csm_band,hold_slack_ns,0.066585
+csm_band,hold_slack_ns,0.066593
 csm_band,period_ns,8.68
-csm_band,power_mw,56.0285
-csm_band,setup_slack_ns,0.504025
+csm_band,power_mw,56.0261
+csm_band,setup_slack_ns,0.508706
 csm_band,synth_cells,100160
 csm_band,timed_endpoints,32568
-csm_band,wire_length_um,2.71412e+06
+csm_band,wire_length_um,2.71354e+06
 liard_csm,bench_gain_latency,10
 liard_csm,bench_slot_cycles,48
-liard_csm,cell_area_um2,741542
+liard_csm,cell_area_um2,738648
 liard_csm,core_area_um2,1.21618e+07
 liard_csm,die_area_um2,1.23644e+07
 liard_csm,excepted_endpoints,4774
 liard_csm,exceptions,18
-liard_csm,hold_slack_ns,0.093114
+liard_csm,hold_slack_ns,0.089564
 liard_csm,max_delays_ns,48.68
 liard_csm,period_ns,8.68
-liard_csm,power_mw,265.008
-liard_csm,setup_slack_ns,0.504369
+liard_csm,power_mw,265.295
+liard_csm,setup_slack_ns,0.518164
 liard_csm,synth_cells,46120
 liard_csm,timed_endpoints,25940
-liard_csm,wire_length_um,3.00367e+06
+liard_csm,wire_length_um,3.00286e+06

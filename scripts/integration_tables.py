@@ -126,8 +126,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="doc/integration")
-    parser.add_argument("--route-runs", default="band-route-9,top-route-10")
-    parser.add_argument("--signoff-runs", default="band-signoff-10,top-signoff-13")
+    parser.add_argument("--route-runs", default="band-route-11,top-route-12")
+    parser.add_argument("--signoff-runs", default="band-signoff-12,top-signoff-15")
+    parser.add_argument("--check-run", default="handoff-check-3")
     arguments = parser.parse_args()
     build = arguments.build
     route_runs = dict(zip(LEVELS, arguments.route_runs.split(",")))
@@ -251,7 +252,7 @@ def main():
                         worst[index] = value
             verdict = "PASS" if "PASS" in text.splitlines()[-1] else "FAIL"
             rows.append([f"``{level}``", corner] + [f"{value:+.3f}" for value in worst] + [verdict])
-    write(arguments.out, "liberty.rst", "build/handoff_check/levels/LEVEL_CORNER_liberty.result of handoff-check-1", table(
+    write(arguments.out, "liberty.rst", f"build/handoff_check/levels/LEVEL_CORNER_liberty.result of {arguments.check_run}", table(
         ["Level", "Corner", "Setup (ns)", "Hold (ns)", "Setup, derated (ns)", "Hold, derated (ns)", "Check"],
         rows, [14, 10, 14, 14, 17, 17, 10]))
 
@@ -267,7 +268,7 @@ def main():
                 clock, late, early, mean = match.group(1), *map(float, match.groups()[1:])
                 rows.append([f"``{level}``, ``{clock}``", corner, f"{mean:.3f}", f"{late:.3f}", f"{early:.3f}",
                              f"{late - mean:.3f}", f"{mean - early:.3f}"])
-    write(arguments.out, "reference.rst", "build/handoff_check/levels/LEVEL_CORNER_sdc.result of handoff-check-1",
+    write(arguments.out, "reference.rst", f"build/handoff_check/levels/LEVEL_CORNER_sdc.result of {arguments.check_run}",
           table(["Level, clock", "Corner", "Mean (ns)", "Late (ns)", "Early (ns)", "Setup shift (ns)",
                  "Hold shift (ns)"], rows, [18, 12, 14, 14, 14, 14, 14]))
     return 0
