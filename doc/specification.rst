@@ -1323,7 +1323,12 @@ buffers far sinks and any register over 0.16 ns of clock slew at the slow
 corner before its timing repair. The hold stage that follows extracts the
 slow and fast corners with sign-off's capacitance scaling, each in a
 session of its own, sets the partition pads again on those wires, repairs
-hold to 0.03 ns at the fast corner and reroutes the nets it touched.
+capacitance and slew with 5% margins, then hold to 0.03 ns at the fast
+corner, and reroutes the nets it touched. Each setup round repairs
+capacitance and slew the same way on its own extraction. The eco stage
+repairs them before its new nets are routed, and on top-route-11 its port
+buffer for apb_prdata[25] was left driving 759.4 fF of routed wire, which
+sign-off failed (top-signoff-14).
 
 On the routed database the eco and hold stages set the partitions'
 registers against the top's registers at the slow and fast corners
@@ -1590,7 +1595,7 @@ the design is neither padded nor cut for them.
 
 The partition's cells by unit are given in the following table
 (``runs/band_size_1.txt``). Sign-off counts 48,591 logic cells on the
-routed partition (band-signoff-11), where synthesis of the flattened
+routed partition (band-signoff-11 and band-signoff-12), where synthesis of the flattened
 design shares logic across the unit boundaries that this count keeps.
 
 .. list-table::
