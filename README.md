@@ -76,8 +76,8 @@ from RTL to GDS, both sign-off runs and the project checks), then `make THREADS=
 | `make handoff-check`, handoff-check-3 | self-test catches every planted fault; LEF, GDS and SDC pass at both levels and the partition's Liberty views within 0.030 ns; the top's Liberty views fail (449 port checks at slow, 138 at fast) |
 | CI at the release commit | `.ci/run` with an empty HOME in a fresh clone: 18 of 18 steps in 1,571 s |
 
-Later commits change only documents, run records, the pending list's text and one trial script
-(`scripts/liberty_slew_trial.sh`), which no make target runs.
+Later commits change only documents, run records, the pending list's text, a trial script that no make target runs
+(`scripts/liberty_slew_trial.sh`) and the default run names of `scripts/integration_tables.py`.
 
 ### Done
 
