@@ -549,8 +549,10 @@ script gives it.
      - every latch, sg13g2_ebufn_*, sg13g2_einvn_* and sg13g2_sighold:
        none in this design
    * - Largest drives
-     - sg13g2_buf_16 and sg13g2_inv_16: drive far above any net here, and
-       the buffer's input loads its driver four times an sg13g2_buf_4
+     - sg13g2_buf_16 and sg13g2_inv_16: drive far above any logic or tree
+       net here, and the buffer's input loads its driver four times an
+       sg13g2_buf_4. sg13g2_buf_16 is placed only as the top's clock trunk
+       buffer
    * - Placed by their own steps
      - sg13g2_antennanp (antenna repair), sg13g2_tiehi and sg13g2_tielo
        (tie mapping), fill and decap cells
@@ -560,6 +562,10 @@ script gives it.
    * - Clock tree
      - sg13g2_buf_2, _4 and _8, root sg13g2_buf_8; hold cells
        sg13g2_dlygate4sd1_1 to sd3_1
+   * - Clock trunk
+     - sg13g2_buf_16 every 600 um on the top's 6.3 mm trunk to the
+       partition pins, placed by the tree stage past the don't-use list:
+       it arrives 1.1 ns earlier than sg13g2_buf_8 every 250 um
 
 Layer RC and Stage Margins
 --------------------------

@@ -450,7 +450,7 @@ foreach inst [$block getInsts] {
 # trunk's spans and add 0.3 ns to the east pins. Over
 # the 6.3 mm to the east partition's pin, buf_8 every 250 um arrived at
 # 4.20 ns, buf_16 every 400 um at 3.27 and every 600 um at 3.11 ns.
-set trunk_buffer  sg13g2_buf_16
+set trunk_buffer  $::kit(trunk_buffer)
 set trunk_spacing 600.0
 set pad_buffer    sg13g2_buf_4
 set root_buffer   sg13g2_buf_8

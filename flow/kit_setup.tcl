@@ -104,7 +104,7 @@ set dont_use_reasons {
   sg13g2_decap_8     "decap, placed only as fill"
   sg13g2_tiehi       "tie cell, placed only by tie mapping"
   sg13g2_tielo       "tie cell, placed only by tie mapping"
-  sg13g2_buf_16      "drive far above any net here; its input pin loads the driver 4 times a buf_4"
+  sg13g2_buf_16      "drive far above any logic or tree net here; its input pin loads the driver 4 times a buf_4; placed only as the top's clock trunk buffer"
   sg13g2_inv_16      "drive far above any net here"
 }
 
@@ -132,6 +132,11 @@ set antenna_cell   {sg13g2_antennanp A}
 set tap_cells      {}
 set clock_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root     sg13g2_buf_8
+
+# The top's clock trunk to the partition pins runs 6.3 mm along the strip.
+# flow/cts.tcl places it past the don't-use list: sg13g2_buf_16 every
+# 600 um arrives 1.1 ns earlier than sg13g2_buf_8 every 250 um.
+set trunk_buffer   sg13g2_buf_16
 set hold_cells     {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set scan_flop      sg13g2_sdfrbpq_1
 set clock_gate     sg13g2_slgcp_1
@@ -176,6 +181,7 @@ puts $handle "set ::kit(antenna_cell)   [list $antenna_cell]"
 puts $handle "set ::kit(tap_cells)      [list $tap_cells]"
 puts $handle "set ::kit(clock_buffers)  [list $clock_buffers]"
 puts $handle "set ::kit(clock_root)     $clock_root"
+puts $handle "set ::kit(trunk_buffer)   $trunk_buffer"
 puts $handle "set ::kit(hold_cells)     [list $hold_cells]"
 puts $handle "set ::kit(scan_flop)      $scan_flop"
 puts $handle "set ::kit(clock_gate)     $clock_gate"
