@@ -109,15 +109,15 @@ specification plans at 13 mV at 120 mA and which was not measured.
 Clocks
 ======
 
-``clk_core`` (115.2 MHz) and ``pclk`` (50 MHz, asynchronous) enter on the
-west edge. The block's port budgets count from the mean clock arrival at
-its registers, so the chip's clock tree must treat each clock pin as a
-sink with an insertion delay equal to that mean and balance its own
-registers that talk to the block against it. The means of each corner
-are listed in the following generated table. The ``clk_core`` figures
-come from the abstract's clock files, with the spread of the Liberty
-view's clock-tree arcs in parentheses. The ``pclk`` figures come from the
-headers of the hand-off SDC (Section 4.3).
+``clk_core`` (115.2 MHz) and ``pclk`` (any frequency up to 50 MHz,
+asynchronous) enter on the west edge. The block's port budgets count from
+the mean clock arrival at its registers, so the chip's clock tree must
+treat each clock pin as a sink with an insertion delay equal to that mean
+and balance its own registers that talk to the block against it. The means
+of each corner are listed in the following generated table. The
+``clk_core`` figures come from the abstract's clock files, with the spread
+of the Liberty view's clock-tree arcs in parentheses. The ``pclk`` figures
+come from the headers of the hand-off SDC (Section 4.3).
 
 .. include:: integration/clocks.rst
 

@@ -122,7 +122,8 @@ p runs from 0 to 3, and band p and gain p belong to partition ``u_band<p>``.
      - in
      -
      - west
-     - APB clock, 50 MHz, asynchronous to ``clk_core``
+     - APB clock, asynchronous to ``clk_core``. ``pclk`` may run at any
+       frequency up to 50 MHz.
    * - ``rst_core_n``
      - in
      -
@@ -195,7 +196,9 @@ Band Inputs
 
 A sample is taken in every clock in which ``band<p>_valid`` is high. Strobes
 come 8 samples in every 30 clocks on average and never closer than 3 clocks
-(after a strobe in clock t, the next one may come in clock t + 3). The band
+(after a strobe in clock t, the next one may come in clock t + 3). In any
+span of clocks the strobes are at most 2,560 more than that average gives,
+which allows a run of 12,800 strobes at the 3-clock minimum. The band
 inputs reach the partition's north pins through buffers only, so the
 partition sees each strobe in the clock it is at the top's port.
 
@@ -397,14 +400,13 @@ read ignores it. A write with all strobes low changes nothing and is
 answered without error.
 
 A transfer to a mapped register crosses to ``clk_core`` and back, so the
-slave inserts wait states. Their number depends on the target and the
-clock phases and is not fixed. With both clocks at their nominal
-frequencies it is 7 to 11 ``pclk`` cycles, as measured in the APB unit
-testbench. A read of the loop-state window waits longer while state records
-are being written, and a read of RPT_DATA waits while the read-ahead word
-is being fetched. A transfer answered with PSLVERR from the address map
-completes with no wait state. ``apb_prdata`` is 0 for
-writes and for every transfer answered with PSLVERR.
+slave inserts wait states. Their number depends on the target and the clock
+phases and is not fixed. With ``pclk`` at 50 MHz it is 6 to 11 ``pclk``
+cycles. A read of the loop-state window waits longer while state records are
+being written, and a read of RPT_DATA waits while the read-ahead word is
+being fetched. A transfer answered with PSLVERR from the address map
+completes with no wait state. ``apb_prdata`` is 0 for writes and for every
+transfer answered with PSLVERR.
 
 PSLVERR is returned for the following transfers, and none of them changes a
 register or pops the report queue:
@@ -507,7 +509,7 @@ table.
 
 IRQ_STATUS bit 4 + p is set by a one-clock saturation event from loop slice
 p. The event comes from every update whose e or G' step overflows in
-``csm_maf`` or whose G' is clamped at Gmin or Gmax. The bit is sticky and
+``csm_maf`` or that sets LOOP_STATUS flag 2 or 3. The bit is sticky and
 cleared by writing 1. After that it stays clear until the next such update,
 whatever LOOP_STATUS holds. Bit 8 + p is set at each burst close of
 partition p.
@@ -571,7 +573,8 @@ below). The registers are given in the following table.
      - W1C and RO
      - 0 ``csm_maf`` overflow (W1C, sticky), 1 underflow of L, e or G'
        (W1C, sticky), 2 clamped at Gmin (W1C, sticky), 3 clamped at Gmax
-       (W1C, sticky), 4 active enable (RO), 31:16 update count (RO)
+       (W1C, sticky), 4 active enable (RO), 31:16 update count (RO). Flag
+       3 is set when G' > Gmax, and flag 2 when min(Gmax, G') < Gmin.
      - 0
    * - 0x20
      - ACTIVE_TARGET
@@ -596,8 +599,9 @@ below). The registers are given in the following table.
    * - 0x30
      - LOOP_WINDOW
      - RW
-     - 4:0 k, the window length as a power of two (shadow). Software
-       writes 10 to 17, the same as the partition's BURST_CTRL[4:0].
+     - 4:0 k, the window length as a power of two (shadow), held to 10 to
+       17 when written, as BURST_CTRL[4:0] is. Software writes the same k
+       as to the partition's BURST_CTRL[4:0].
      - 14
 
 The preset bit is a shadow bit and stays set after a commit. While it is
@@ -840,7 +844,8 @@ given in the following table.
      - burst summary
      - 26:15 burst sequence number (12 bits, from 0 after enable,
        wrapping), 14:8 number of cell heads in this burst (saturating at
-       127), 7:0 dropped detections in the burst (saturating at 255)
+       127), 7:0 capture and table-full drops counted in DROPS since the
+       previous bank swap or enable (saturating at 255)
 
 A cell's three words leave the partition consecutively in the order head,
 RSRP, RSSI. The drain of one burst lists each cell in use in cell order and
@@ -883,6 +888,8 @@ following table.
    * - LOOP_STATUS write of 1 in the clock in which an update sets the
        same bit
      - The bit stays set.
+   * - LOOP_STATUS W1C write between an update and its state record
+     - Word 4 shows the bits before or after the clear. The order is free.
    * - Read of GAIN, LOOP_STATUS or an active register in the clock of an
        update or commit
      - Returns the value before or after it. The order is free.

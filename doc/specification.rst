@@ -45,7 +45,8 @@ and script.
      - ``csm_band``, instances ``u_band0`` to ``u_band3`` from west to east
    * - Core clock, 115.2 MHz (8.68 ns)
      - ``clk_core``
-   * - APB clock, 50 MHz (20 ns), asynchronous to ``clk_core``
+   * - APB clock, any frequency up to 50 MHz (20 ns), asynchronous to
+       ``clk_core``
      - ``pclk``
    * - Core reset, active low, asynchronous assertion
      - ``rst_core_n``
@@ -120,7 +121,8 @@ M = 0xFFFF (about 3.7 x 10^19) and the smallest nonzero one is E = 0,
 M = 0x8000, which is 2^-63. The value 1.0 is 0x3F8000.
 
 A pfloat with M = 0 is zero whatever its other bits. Every unit writes zero
-as all 24 bits 0. There is no infinity or NaN. Every result is rounded to
+as all 24 bits 0. A commit copies the shadow set, and PRESET into G, bit
+for bit. There is no infinity or NaN. Every result is rounded to
 nearest, ties to even, on the 16-bit significand. A result whose rounded
 magnitude would need E > 127 saturates to E = 127, M = 0xFFFF with the exact
 result's sign and sets the operation's overflow flag. A nonzero exact result
@@ -1001,15 +1003,16 @@ following::
    e  = round(T - G x L)
    G' = round(G + K x e)
 
-Each of e and G' is one ``csm_maf`` operation with one rounding. G'
-is clamped as max(Gmin, min(Gmax, G')), so Gmin wins if Gmin > Gmax. G
-takes the clamped value, and the gain word (Section 2.4) is sent with a
-one-clock valid pulse. With the active enable clear there is no update, G
-and the gain word are zero, and the valid pulse never comes. Software
-writes the same k to the slice and to the partition's BURST_CTRL. A close
-that comes while the previous update is in flight, 1 to 7 clocks after the
-previous close, is ignored. This cannot happen with one close per
-half-frame.
+Each of e and G' is one ``csm_maf`` operation with one rounding. G' is
+clamped as max(Gmin, min(Gmax, G')), so Gmin wins if Gmin > Gmax.
+LOOP_STATUS flag 3 is set when G' > Gmax, and flag 2 when
+min(Gmax, G') < Gmin. G takes the clamped value, and the gain word
+(Section 2.4) is sent with a one-clock valid pulse. With the active enable
+clear there is no update, G and the gain word are zero, and the valid pulse
+never comes. Software writes the same k to the slice and to the partition's
+BURST_CTRL. A close that comes while the previous update is in flight, 1 to
+7 clocks after the previous close, is ignored. This cannot happen with one
+close per half-frame.
 
 Gain Path
 ---------
