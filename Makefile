@@ -162,12 +162,13 @@ clean:
 # ----------------------------------------------------------------------------
 # Gate-level checks
 # ----------------------------------------------------------------------------
-# Scan flush and four-state reset simulation of both placed levels, each
-# first seen to fail on a planted fault.
-gate-sims: liard_csm-place
-	scripts/scan_flush.sh --self-test csm_band build/csm_band/5_place.v
-	scripts/reset_sim.sh --self-test csm_band build/csm_band/5_place.v
-	scripts/scan_flush.sh csm_band build/csm_band/5_place.v
-	scripts/reset_sim.sh csm_band build/csm_band/5_place.v
-	scripts/scan_flush.sh liard_csm build/liard_csm/5_place.v build/csm_band/5_place.v
-	scripts/reset_sim.sh liard_csm build/liard_csm/5_place.v build/csm_band/5_place.v
+# Scan flush and four-state reset simulation of both final netlists, each
+# first seen to fail on a planted fault. make signoff runs the same on
+# sign-off's copies of these netlists (scripts/project_checks.sh).
+gate-sims: liard_csm-finish
+	scripts/scan_flush.sh --self-test csm_band build/csm_band/final.v
+	scripts/reset_sim.sh --self-test csm_band build/csm_band/final.v
+	scripts/scan_flush.sh csm_band build/csm_band/final.v
+	scripts/reset_sim.sh csm_band build/csm_band/final.v
+	scripts/scan_flush.sh liard_csm build/liard_csm/final.v build/csm_band/final.v
+	scripts/reset_sim.sh liard_csm build/liard_csm/final.v build/csm_band/final.v

@@ -196,9 +196,9 @@ Band Inputs
 
 A sample is taken in every clock in which ``band<p>_valid`` is high. Strobes
 come 8 samples in every 30 clocks on average and never closer than 3 clocks
-(after a strobe in clock t, the next one may come in clock t + 3). In any
-span of clocks the strobes are at most 2,560 more than that average gives,
-which allows a run of 12,800 strobes at the 3-clock minimum. The band
+(after a strobe in clock t, the next one may come in clock t + 3). The design
+takes strobes up to 2,560 ahead of that average over any span of clocks,
+such as a run of 12,800 strobes at the 3-clock minimum. The band
 inputs reach the partition's north pins through buffers only, so the
 partition sees each strobe in the clock it is at the top's port.
 
@@ -396,8 +396,8 @@ Transfers
 The APB4 slave takes one transfer at a time. Registers are 32 bits wide and
 word aligned, and ``apb_paddr[1:0]`` is ignored. ``apb_pprot`` is ignored.
 ``apb_pstrb`` applies at the byte level to every writable register, and a
-read ignores it. A write with all strobes low changes nothing and is
-answered without error.
+read ignores it. A write with all strobes low to a writable register
+changes nothing and is answered without error.
 
 A transfer to a mapped register crosses to ``clk_core`` and back, so the
 slave inserts wait states. Their number depends on the target and the clock

@@ -45,6 +45,25 @@ step clock_interfaces scripts/clock_interfaces.py --top-report build/liard_csm/r
   --abstract build/csm_band/abstract --partition csm_band
 
 # ----------------------------------------------------------------------------
+# Scan flush and four-state reset simulation of the final netlists
+# ----------------------------------------------------------------------------
+# Sign-off's own netlists, after the tree, repair, ECO and hold stages have
+# edited the chain links. Each script is first seen to fail on a planted
+# fault in a copy of the same netlist.
+gate_sim() {
+  local script=$1
+  shift
+  "$script" --self-test "$@" && "$script" "$@"
+}
+
+step scan_flush_csm_band gate_sim scripts/scan_flush.sh csm_band "$signoff_dir/csm_band/layout/final.v"
+step reset_sim_csm_band  gate_sim scripts/reset_sim.sh  csm_band "$signoff_dir/csm_band/layout/final.v"
+step scan_flush_liard_csm gate_sim scripts/scan_flush.sh liard_csm "$signoff_dir/liard_csm/layout/final.v" \
+  "$signoff_dir/csm_band/layout/final.v"
+step reset_sim_liard_csm  gate_sim scripts/reset_sim.sh  liard_csm "$signoff_dir/liard_csm/layout/final.v" \
+  "$signoff_dir/csm_band/layout/final.v"
+
+# ----------------------------------------------------------------------------
 # Flat timing across the levels
 # ----------------------------------------------------------------------------
 step flat_timing scripts/flat_timing.sh \

@@ -23,7 +23,7 @@ case $level in
   liard_csm)
     # The top reads the partition's netlist too, so that its resets run
     # through all four partitions.
-    partition=$(realpath "${3:-$root/build/csm_band/5_place.v}")
+    partition=$(realpath "${3:-$root/build/csm_band/final.v}")
     netlists=("$netlist" "$partition")
     clocks=(--clock clk_core=clock_core --clock pclk=clock_apb)
     resets=(--reset rst_core_n --reset presetn)
