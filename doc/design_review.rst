@@ -276,8 +276,9 @@ following table.
      - ``cfg_strb[3:0]`` on the chain and on the partition port, applied in
        the partition and slice registers.
      - registers run (byte writes to core, slice and partition registers,
-       SSS_THRESHOLD and BURST_CTRL among them)
-     - passes: registers run and the APB unit bench (all 16 strobe patterns)
+       SSS_THRESHOLD, BURST_CTRL and the WC fields among them)
+     - passes: registers run, the APB unit bench (all 16 strobe patterns)
+       and the partition register unit bench (WC fields)
 
 
 Implementation Findings

@@ -1982,6 +1982,13 @@ deliberate error that must be seen to fail.
        every 60 clocks. The timer after every strobe, its wrap intervals
        (16,384 - v, then 9,600) and every ``burst_open`` against a model,
        register reads of both fields.
+   * - ``run_regs.sh`` (``regs_tb``)
+     - ``band_input``, ``band_regs``, ``cell_table``
+     - STATUS at 171 spacing errors, SLOT_HWM at 34, DROPS at 2 table-full
+       and 3 capture drops and DETECT_COUNT at 18 cells, each kept
+       through writes whose strobes cover none of its bytes and cleared
+       by a write that strobes one of them. The two halves of DROPS clear
+       apart.
    * - ``run_sss.sh`` (``sss_tb``)
      - ``sss_detector``, ``cell_table``
      - Cells at hypothesis centres and midpoints, a busy capture, a
@@ -2140,7 +2147,8 @@ following table.
        power stays exact. SLOT_HWM is exactly 48 and no spacing error is
        counted. One strobe 2 clocks after the previous counts one spacing
        error, which a write clears, and 40 strobes one clock apart count
-       40 spacing errors.
+       40 spacing errors. DETECT_COUNT keeps its count through writes
+       whose strobes miss bytes 1 and 0, and a write of byte 0 clears it.
    * - loop_params
      - Noise with strobes 3 to 5 clocks apart at random. The gain word
        stays zero with the loop disabled, and after an enable without a
@@ -2195,7 +2203,10 @@ following table.
        wrap of the timer, after 9,599 on partitions 0 to 2 and after
        16,383 on partition 3, PSS_THRESHOLD 0 gives capture drops only and
        no detection. PSS_THRESHOLD 2^64 then runs for 8 samples, and
-       TIMER_PHASE reads the timer of the newest sample. Partition 1
+       TIMER_PHASE reads the timer of the newest sample. SLOT_HWM,
+       DROPS[15:0] and STATUS (171 strobes one clock apart) keep their
+       values through writes whose strobes cover none of their bytes and
+       clear under a write that strobes one of them. Partition 1
        repeats partition 0 throughout. At the end, SSB 0 is played twice
        after a restart with its peak off every SSB position: at the
        largest PSS_THRESHOLD that the model's strongest correlation

@@ -46,7 +46,8 @@ module band_regs (
   output logic [23:0] sss_threshold,
   output logic [7:0]  ssb_tolerance,
   output logic        spacing_clear,
-  output logic        drops_clear
+  output logic        capture_drops_clear,
+  output logic        table_full_clear
 );
 
   // --------------------------------------------------------------------------
@@ -316,21 +317,34 @@ module band_regs (
   logic clear_slot_hwm;
   logic clear_detect_count;
 
+  // a WC field clears only when a strobe of its own bytes is set
+  logic select_status;
+  logic select_slot_hwm;
+  logic select_drops;
+  logic select_detect_count;
+
+  assign select_status       = request_write && request_word == STATUS;
+  assign select_slot_hwm     = request_write && request_word == SLOT_HWM;
+  assign select_drops        = request_write && request_word == DROPS;
+  assign select_detect_count = request_write && request_word == DETECT_COUNT;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_start       <= 1'b0;
-      timer_load         <= 1'b0;
-      spacing_clear      <= 1'b0;
-      clear_slot_hwm     <= 1'b0;
-      drops_clear        <= 1'b0;
-      clear_detect_count <= 1'b0;
+      enable_start        <= 1'b0;
+      timer_load          <= 1'b0;
+      spacing_clear       <= 1'b0;
+      clear_slot_hwm      <= 1'b0;
+      capture_drops_clear <= 1'b0;
+      table_full_clear    <= 1'b0;
+      clear_detect_count  <= 1'b0;
     end else begin
-      enable_start       <= select_ctrl & request_strobe[0] & request_data[0] & ~enable;
-      timer_load         <= select_timer_phase & (|request_strobe[1:0]);
-      spacing_clear      <= request_write && request_word == STATUS;
-      clear_slot_hwm     <= request_write && request_word == SLOT_HWM;
-      drops_clear        <= request_write && request_word == DROPS;
-      clear_detect_count <= request_write && request_word == DETECT_COUNT;
+      enable_start        <= select_ctrl & request_strobe[0] & request_data[0] & ~enable;
+      timer_load          <= select_timer_phase & (|request_strobe[1:0]);
+      spacing_clear       <= select_status & (|request_strobe[1:0]);
+      clear_slot_hwm      <= select_slot_hwm & request_strobe[0];
+      capture_drops_clear <= select_drops & (|request_strobe[1:0]);
+      table_full_clear    <= select_drops & (|request_strobe[3:2]);
+      clear_detect_count  <= select_detect_count & (|request_strobe[1:0]);
     end
   end
 

@@ -72,7 +72,8 @@ module csm_band
   logic [23:0] sss_threshold;
   logic [7:0]  ssb_tolerance;
   logic        spacing_clear;
-  logic        drops_clear;
+  logic        capture_drops_clear;
+  logic        table_full_clear;
 
   // --------------------------------------------------------------------------
   // Front end
@@ -354,7 +355,7 @@ module csm_band
     .strobe_count      (strobe_count),
     .decimated_index   (decimated_index),
     .sss_threshold     (sss_threshold),
-    .drops_clear       (drops_clear),
+    .drops_clear       (capture_drops_clear),
     .cell_valid        (cell_valid),
     .cell_pci          (cell_pci),
     .cell_ssb_index    (cell_ssb_index),
@@ -383,7 +384,7 @@ module csm_band
     .drop_increment   (drop_increment),
     .burst_close      (burst_close),
     .rpt_credit       (rpt_credit),
-    .drops_clear      (drops_clear),
+    .drops_clear      (table_full_clear),
     .rpt_valid        (rpt_valid),
     .rpt_data         (rpt_data),
     .table_full_drops (table_full_drops)
@@ -429,8 +430,9 @@ module csm_band
     .burst_offset     (burst_offset),
     .sss_threshold    (sss_threshold),
     .ssb_tolerance    (ssb_tolerance),
-    .spacing_clear    (spacing_clear),
-    .drops_clear      (drops_clear)
+    .spacing_clear       (spacing_clear),
+    .capture_drops_clear (capture_drops_clear),
+    .table_full_clear    (table_full_clear)
   );
 
 endmodule

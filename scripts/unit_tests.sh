@@ -10,7 +10,7 @@ mkdir -p build/unit
 
 passed=0
 failed=0
-for bench in front_end detect timer sss maf convert loop apb report record model crowd; do
+for bench in front_end detect timer regs sss maf convert loop apb report record model crowd; do
   script=tb/unit/run_$bench.sh
   log=build/unit/$bench.log
   if [ ! -x "$script" ] && [ ! -f "$script" ]; then

@@ -811,6 +811,9 @@
       reg_expect(band_address(p, STATUS), 32'd40, 32'h0000_FFFF,
                  $sformatf("partition %0d spacing errors after 40 strobes one clock apart", p));
     hold_bands();
+
+    // the last round's cell on partition 0, kept through writes that miss DETECT_COUNT
+    clear_strobe_check(0, DETECT_COUNT, 32'd1, 4'b0011, 4'b0001, "DETECT_COUNT");
     disable_bands();
   endtask
 
@@ -1525,6 +1528,27 @@
     reg_expect(address, expected & mask, 32'hFFFF_FFFF, $sformatf("%s after a write with no strobe", what));
   endtask
 
+  // A WC field keeps its value through writes that strobe none of its
+  // bytes, and a write that strobes one of them clears it.
+  task automatic clear_strobe_check(input int p, input logic [7:0] offset, input logic [31:0] value,
+                                    input logic [3:0] field_bytes, input logic [3:0] clear_strobe,
+                                    input string what);
+    logic [3:0]  misses[5] = '{4'b0000, 4'b0001, 4'b0010, 4'b0100, 4'b1000};
+    logic [31:0] field_mask;
+    for (int b = 0; b < 4; b++)
+      field_mask[8*b +: 8] = {8{field_bytes[b]}};
+    foreach (misses[k]) begin
+      if ((misses[k] & field_bytes) != 4'b0000)
+        continue;
+      reg_write_strobe(band_address(p, offset), 32'hFFFF_FFFF, misses[k]);
+      reg_expect(band_address(p, offset), value, 32'hFFFF_FFFF,
+                 $sformatf("partition %0d %s after a write with PSTRB %04b", p, what, misses[k]));
+    end
+    reg_write_strobe(band_address(p, offset), 32'h0, clear_strobe);
+    reg_expect(band_address(p, offset), value & ~field_mask, 32'hFFFF_FFFF,
+               $sformatf("partition %0d %s after a clearing write with PSTRB %04b", p, what, clear_strobe));
+  endtask
+
   // --------------------------------------------------------------------------
   // PSS threshold at the edge of the strongest correlation
   // --------------------------------------------------------------------------
@@ -1899,6 +1923,7 @@
       if (data[15:0] == 16'h0 || data[31:16] != 16'h0)
         fail($sformatf("partition %0d DROPS %08h after peaks off every SSB position, expected capture drops only",
                        p, data));
+      clear_strobe_check(p, DROPS, data, 4'b0011, 4'b0011, "DROPS[15:0]");
       reg_expect(band_address(p, DETECT_COUNT), 32'h0, 32'hFFFF_FFFF, "DETECT_COUNT with peaks off every SSB position");
       band_write(p, PSS_THRESHOLD, 32'h007F_8000);
     end
@@ -1908,6 +1933,7 @@
       band_write(p, PSS_THRESHOLD, {8'h0, band_pss_threshold[p]});
     hold_bands();
     for (int p = 0; p < NUM_BANDS; p++) begin
+      clear_strobe_check(p, SLOT_HWM, 32'd34, 4'b0001, 4'b0001, "SLOT_HWM");
       reg_write(band_address(p, SLOT_HWM), 32'h0);
       reg_expect(band_address(p, SLOT_HWM), 32'h0, 32'hFFFF_FFFF, "SLOT_HWM after clear");
       reg_write(band_address(p, DETECT_COUNT), 32'h0);
@@ -1917,6 +1943,15 @@
         fail($sformatf("partition %0d TIMER_PHASE reads %0d, newest sample has timer %0d", p, data[13:0],
                        current_timer[p]));
     end
+    release_bands();
+
+    // 171 strobes one clock apart, each a spacing error
+    force_repeat = 171;
+    force_gap = 1;
+    wait_strobes(180);
+    hold_bands();
+    for (int p = 0; p < NUM_BANDS; p++)
+      clear_strobe_check(p, STATUS, 32'd171, 4'b0011, 4'b0010, "STATUS");
     release_bands();
     reader_on = 1'b1;
     pss_edge_check();

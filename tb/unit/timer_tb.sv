@@ -64,7 +64,8 @@ module timer_tb;
   logic [23:0] sss_threshold;
   logic [7:0]  ssb_tolerance;
   logic        spacing_clear;
-  logic        drops_clear;
+  logic        capture_drops_clear;
+  logic        table_full_clear;
   logic [13:0] timer;
   logic        burst_start;
   logic        burst_open;
@@ -86,7 +87,7 @@ module timer_tb;
     .timer_phase (timer_phase), .timer_load (timer_load),
     .burst_log2 (burst_log2), .burst_offset (burst_offset),
     .sss_threshold (sss_threshold), .ssb_tolerance (ssb_tolerance),
-    .spacing_clear (spacing_clear), .drops_clear (drops_clear)
+    .spacing_clear (spacing_clear), .capture_drops_clear (capture_drops_clear), .table_full_clear (table_full_clear)
   );
 
   // No burst window runs here, so every offset match opens a burst.
