@@ -2000,8 +2000,8 @@ deliberate error that must be seen to fail.
      - ``loop_slice`` with ``csm_maf``
      - Register reset values and byte strobes, commit and preset at an
        open, a shadow write in the clock of an open, updates against an
-       exact model, zero and underflowing power, state records with random
-       back-pressure.
+       exact model, zero and underflowing power, clamps to a Gmax and a
+       Gmin with M = 0, state records with random back-pressure.
    * - ``run_record.sh`` (``record_tb``)
      - ``record_chain``, ``loop_state``
      - Records of four slices at once, staggered and back to back, equal
@@ -2159,8 +2159,10 @@ following table.
        the next, as one set. GAIN with Gmin above Gmax takes Gmin,
        LOOP_STATUS bits clear on a write of one, and a preset of 18 with
        a Gmax of 20 gives the saturated word 0xFFFF. A disable returns the
-       word to zero, a new enable starts from zero, and SLOT_HWM is
-       exactly 34.
+       word to zero and a new enable starts from zero. With a constant
+       input, an update clamped to a Gmax of 0x610000 or a Gmin of
+       0xD50000 (both M = 0) sets GAIN and loop-state word 0 to 0x000000.
+       SLOT_HWM is exactly 34.
    * - queue_full
      - With no reads, 122 noise bursts of 1,024 strobes leave 488 words in the
        report queue, 4 more after each burst. Each burst's offset is moved to

@@ -146,14 +146,14 @@ package csm_loop_model_pkg;
       // G' = G + K x e
       gain_result = pfloat_maf(loop_gain, error, gain);
 
-      // clamp, Gmin wins
+      // clamp, Gmin wins, a zero limit written as all bits 0
       clamped = gain_result.value;
       if (csm_pkg::pfloat_greater(clamped, gain_max)) begin
-        clamped = gain_max;
+        clamped = csm_pkg::pfloat_is_zero(gain_max) ? csm_pkg::PFLOAT_ZERO : gain_max;
         clamp_max_flag = 1'b1;
       end
       if (csm_pkg::pfloat_greater(gain_min, clamped)) begin
-        clamped = gain_min;
+        clamped = csm_pkg::pfloat_is_zero(gain_min) ? csm_pkg::PFLOAT_ZERO : gain_min;
         clamp_min_flag = 1'b1;
       end
 

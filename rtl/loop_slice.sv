@@ -418,11 +418,18 @@ module loop_slice (
   assign clamp_max = above_max;
   assign clamp_min = limits_crossed | (~above_max & below_min);
 
+  // A limit with M = 0 is zero and is written as all 24 bits 0.
+  logic [23:0] gain_min_value;
+  logic [23:0] gain_max_value;
+
+  assign gain_min_value = pfloat_is_zero(active_gain_min) ? PFLOAT_ZERO : active_gain_min;
+  assign gain_max_value = pfloat_is_zero(active_gain_max) ? PFLOAT_ZERO : active_gain_max;
+
   always_comb begin
     if (clamp_min) begin
-      clamped = active_gain_min;
+      clamped = gain_min_value;
     end else if (clamp_max) begin
-      clamped = active_gain_max;
+      clamped = gain_max_value;
     end else begin
       clamped = maf_result;
     end

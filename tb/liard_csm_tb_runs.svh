@@ -1497,6 +1497,28 @@
     run_burst();
     for (int p = 0; p < NUM_BANDS; p++)
       loop_state_check(p);
+
+    // A clamp to a limit with M = 0 writes G as all 24 bits 0, at Gmax on
+    // carriers 0 and 2 and at Gmin on carriers 1 and 3.
+    for (int p = 0; p < NUM_BANDS; p++) begin
+      slice_write(p, TARGET, {8'h0, pfloat_of_real(p % 2 == 0 ? 1.0e9 : -1.0e9)});
+      slice_write(p, LOOP_GAIN, {8'h0, pfloat_of_real(1.0)});
+      slice_write(p, GAIN_MIN, p % 2 == 0 ? 32'h00FF_FFFF : 32'h00D5_0000);
+      slice_write(p, GAIN_MAX, p % 2 == 0 ? 32'h0061_0000 : 32'h007F_FFFF);
+      slice_write(p, PRESET, {8'h0, pfloat_of_real(1.0)});
+      slice_write(p, LOOP_CTRL, 32'h103);
+      fixed_i[p] = 1000;
+      fixed_q[p] = 0;
+      source[p] = SOURCE_FIXED;
+    end
+    run_burst();
+    for (int p = 0; p < NUM_BANDS; p++) begin
+      source[p] = SOURCE_NOISE;
+      loop_state_check(p);
+      reg_expect(slice_address(p, GAIN), 32'h0, 32'hFFFF_FFFF, $sformatf("slice %0d GAIN clamped to a zero limit", p));
+      reg_expect(state_address(64 * p), 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("loop state %0d word 0 clamped to a zero limit", p));
+    end
     slot_check(1'b0, slot_cycles);
   endtask
 

@@ -207,6 +207,11 @@ module loop_tb;
     return pfloat_value(x) > pfloat_value(y);
   endfunction
 
+  // a limit with M = 0 is zero, written as all 24 bits 0
+  function automatic logic [23:0] limit_value(input logic [23:0] limit);
+    return (limit[15:0] == 16'd0) ? 24'd0 : limit;
+  endfunction
+
   // returns 1 when an update runs
   function automatic logic model_close(input logic [23:0] power);
     logic [25:0] step;
@@ -239,15 +244,15 @@ module loop_tb;
       model_status[2] = 1'b1;
       if (greater(next_gain, model_active[HIGH]))
         model_status[3] = 1'b1;
-      next_gain = model_active[LOW];
+      next_gain = limit_value(model_active[LOW]);
       clamp_event = 1'b1;
     end else if (greater(next_gain, model_active[HIGH])) begin
       model_status[3] = 1'b1;
-      next_gain = model_active[HIGH];
+      next_gain = limit_value(model_active[HIGH]);
       clamp_event = 1'b1;
     end else if (greater(model_active[LOW], next_gain)) begin
       model_status[2] = 1'b1;
-      next_gain = model_active[LOW];
+      next_gain = limit_value(model_active[LOW]);
       clamp_event = 1'b1;
     end
     model_saturation_seen |= step[25] | clamp_event;
@@ -303,6 +308,7 @@ module loop_tb;
   int          record_words = 0;
   logic [5:0]  record_expected_address;
   int          record_position = 0;
+  logic [31:0] record_gain = 32'd0;
 
   always @(negedge clk) begin
     if (rst_n && record_valid && record_ready) begin
@@ -312,8 +318,10 @@ module loop_tb;
       else
         record_expected_address = 6'(8 + 2 * ((model_updates - 1) % 28) + record_position - 7);
       check("record address", 32'(record_address), 32'(record_expected_address));
-      if (record_position == 0)
+      if (record_position == 0) begin
         check("record gain", record_data, {8'd0, model_gain});
+        record_gain = record_data;
+      end
       if (record_position == 3)
         check("record count", record_data, 32'(model_updates));
       record_position = (record_position == 8) ? 0 : record_position + 1;
@@ -589,6 +597,31 @@ module loop_tb;
     open_burst();
     close_burst(random_power());
     check("negative gain word", 32'(gain_word), 32'd0);
+
+    // A clamp to a limit with M = 0 gives G = 0x000000. The constant input
+    // I = 1000, Q = 0 over 2^10 strobes gives a burst power of 1.024e9.
+    write_register(TARGET, pfloat(0, 92, 16'hEE6B));
+    write_register(LOOP_GAIN, ONE);
+    write_register(GAIN_MIN, 24'hFFFFFF);
+    write_register(GAIN_MAX, 24'h610000);
+    write_register(PRESET, ONE);
+    write_register(LOOP_WINDOW, 32'd10);
+    write_register(LOOP_CTRL, 32'h0000_0103);
+    open_burst();
+    close_burst(pfloat(0, 92, 16'hF424));
+    check_registers();
+    read_check(GAIN, 32'h0000_0000);
+    check("record word 0 at a zero Gmax", record_gain, 32'h0000_0000);
+    write_register(TARGET, pfloat(1, 92, 16'hEE6B));
+    write_register(GAIN_MIN, 24'hD50000);
+    write_register(GAIN_MAX, 24'h7FFFFF);
+    write_register(LOOP_CTRL, 32'h0000_0103);
+    open_burst();
+    close_burst(pfloat(0, 92, 16'hF424));
+    check_registers();
+    read_check(GAIN, 32'h0000_0000);
+    check("record word 0 at a zero Gmin", record_gain, 32'h0000_0000);
+    write_register(LOOP_WINDOW, 32'd12);
 
     // disable: gain and word go to zero, no more words
     write_register(LOOP_CTRL, 32'h0000_0100);
