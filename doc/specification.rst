@@ -1991,7 +1991,8 @@ deliberate error that must be seen to fail.
        and 3 capture drops and DETECT_COUNT at 18 cells, each kept
        through writes whose strobes cover none of its bytes and cleared
        by a write that strobes one of them. The two halves of DROPS clear
-       apart.
+       apart. A STATUS clear in the clock of a spacing error restarts the
+       count at 1.
    * - ``run_sss.sh`` (``sss_tb``)
      - ``sss_detector``, ``cell_table``
      - Cells at hypothesis centres and midpoints, a busy capture, a

@@ -55,7 +55,7 @@ module band_input (
   end
 
   // --------------------------------------------------------------------------
-  // Spacing errors
+  // Spacing errors; an error in the clock of a clear is kept
   // --------------------------------------------------------------------------
 
   logic spacing_violation;
@@ -66,7 +66,7 @@ module band_input (
     if (!rst_n) begin
       spacing_errors <= 16'd0;
     end else if (spacing_clear) begin
-      spacing_errors <= 16'd0;
+      spacing_errors <= 16'(spacing_violation);
     end else if (spacing_violation && spacing_errors != 16'hFFFF) begin
       spacing_errors <= spacing_errors + 16'd1;
     end

@@ -202,6 +202,32 @@ module regs_tb;
     repeat (40) @(posedge clk);
   endtask
 
+  // spacing errors as band_input counts them, from the clock of each clear;
+  // the strobe is registered at the port
+  logic strobe = 1'b0;
+  logic strobe_delay1 = 1'b0;
+  logic strobe_delay2 = 1'b0;
+  logic violation;
+  bit   counting = 1'b0;
+  bit   cleared_on_error = 1'b0;
+  int   errors_since_clear = 0;
+
+  assign violation = strobe & (strobe_delay1 | strobe_delay2) & enable;
+
+  always @(posedge clk) begin
+    strobe        <= band_valid;
+    strobe_delay1 <= strobe;
+    strobe_delay2 <= strobe_delay1;
+    if (counting) begin
+      if (spacing_clear) begin
+        errors_since_clear = int'(violation);
+        cleared_on_error |= violation;
+      end else if (violation) begin
+        errors_since_clear++;
+      end
+    end
+  end
+
   task automatic drop_capture();
     @(posedge clk);
     capture_drop <= 1'b1;
@@ -273,6 +299,19 @@ module regs_tb;
     expect_register(DETECT_COUNT, 32'd0, "DETECT_COUNT after a write with PSTRB 0001");
     write_strobe(DROPS, 32'hFFFF_FFFF, 4'b0010);
     expect_register(DROPS, 32'd0, "DROPS after a write with PSTRB 0010");
+
+    // a STATUS clear in the clock of a spacing error restarts the count at 1
+    counting = 1'b1;
+    @(posedge clk);
+    band_valid <= 1'b1;
+    repeat (8) @(posedge clk);
+    write_strobe(STATUS, 32'h0, 4'b0001);
+    repeat (20) @(posedge clk);
+    band_valid <= 1'b0;
+    repeat (10) @(posedge clk);
+    counting = 1'b0;
+    check(cleared_on_error, "STATUS cleared in the clock of a spacing error");
+    expect_register(STATUS, 32'(errors_since_clear), "STATUS after a clear in the clock of a spacing error");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) $display("BENCH PASS");
