@@ -77,17 +77,25 @@ The findings of the architecture review are given in the following table.
        is never detected.
      - high
      - Detections within 4 samples and of one hypothesis share the capture.
-       A dropped detection's timing and hypothesis are recorded, and a
-       detection that matches a record abandons a capture held by an
-       unrecorded group, so two timings that collide in every burst are
-       captured in alternate bursts. The detector keeps two peaks per
-       NID2. Three or more timings that collide in every burst are not
-       served in turn: two recorded groups never pre-empt each other, so
-       one timing can be dropped in every burst. This limit is open.
+       A dropped detection's timing and hypothesis are recorded with a miss
+       count, which rises each time the timing is dropped again. A
+       detection whose count exceeds the priority of the gathering group or
+       of the capture replaces that group or abandons that capture, and the
+       loser is recorded with its priority + 1. Equal priorities never
+       pre-empt. Two timings that collide in every burst are captured in
+       alternate bursts and three in turn, each once in every three bursts.
+       The detector keeps two peaks per NID2. With four or more such
+       timings the oldest of the 4 records can be replaced before it is
+       used, so that case is open.
      - collisions run (cells 2 samples apart, a shared pair and a cell
        96 samples (50 us) later captured in turn over two rounds in one
-       burst, two cells with the same NID2)
-     - passes for two timings: collisions run and the SSS unit bench (96-sample pair over three bursts); open for three or more
+       burst, two cells with the same NID2, three cells 9 samples apart
+       over six bursts), SSS unit bench (pre-emption in each capture
+       phase, three timings over six bursts)
+     - passes for two and three timings: collisions run (timings case,
+       PCI 165, 31 and 236 each reported once in every three bursts) and
+       the SSS unit bench (96-sample pair over three bursts, three timings
+       over six bursts); open for four or more
    * - Cells sharing a capture get the same SS-RSRP
      - Cells at -80 and -90 dBm share a capture. RSRP taken as the power
        of the 127 SSS subcarriers is their sum, so the weaker cell reads

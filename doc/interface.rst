@@ -945,12 +945,25 @@ The outcomes where detections meet are given in the following table.
        scored at its own timing.
    * - Detection with another hypothesis or timing while the capture is
        busy
-     - Dropped, counted in DROPS and recorded (timing and SSB index, up to
-       4 records). In a later window its group abandons a capture whose
-       group holds no recorded timing, in any phase. That group's
-       unresolved members are dropped, counted in DROPS and recorded by
-       the timing of its first detection, and no further cell of it is
-       reported.
+     - Dropped, counted in DROPS and recorded (timing, SSB index and a
+       miss count, up to 4 records). A record it matches (same hypothesis,
+       timing within 4 samples) is renewed with the largest matched count
+       + 1, at most 7. Otherwise a new record of count 1 replaces the
+       oldest.
+   * - Detection that matches a record, against a gathering group
+     - Replaces the group when its matched count exceeds the group's
+       priority, the largest count that the group's members used up. The
+       replaced members are dropped, counted in DROPS and recorded by
+       their first timing with the group's priority + 1. Otherwise it
+       joins the group if it fits, or is dropped.
+   * - Detection that matches a record, while the capture is busy
+     - Opens a group when its matched count exceeds the capture's
+       priority. When that group closes, the capture is abandoned in any
+       phase. Its unresolved members are dropped, counted in DROPS and
+       recorded by the timing of its first detection with the capture's
+       priority + 1, and no further cell of it is reported.
+   * - Groups of equal priority
+     - Never pre-empt each other. The earlier group keeps its place.
    * - Two detections with the same NID2 in one capture
      - The second cannot take the NID1 already assigned to the first, so
        they never resolve to the same PCI.

@@ -235,6 +235,8 @@ collisions     two cells 2 samples apart (different NID2), 50 us apart, 3 sample
 peak_early     strong single cells, a weak non-SSB peak 100 samples ahead of a
                strong cell, and a noise-only band
 noise_only     white noise at 0, 10, 20 and 30 dB of LSB^2
+timings        three cells 9 samples apart (NID2 0, 1 and 2), 20 LSB per RE, in
+               white noise at 0 dB of LSB^2
 ============== ====================================================================
 
 The generator reads NUM_HYP from ``rtl/csm_pkg.sv``, so the cases must be

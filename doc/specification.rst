@@ -561,18 +561,28 @@ hypothesis and timings within 4 samples of each other (inside the 9-sample
 cyclic prefix) share one capture, taken at their earliest timing T0. Any
 other detection is captured only if the capture is free. Otherwise it is
 dropped, counted, and recorded with its timing and SSB index (up to 4
-records). A detection that has the hypothesis of a record and a timing
-within 4 samples of it uses up the record, and its group then holds a
-recorded timing. Such a group has priority over a group that holds none. It
-replaces a gathering group that holds none, it opens while the capture is
-busy with a group that holds none, and when it closes, that capture is
-abandoned in whatever phase it has reached. The abandoned group's
-unresolved members are dropped and counted, the timing of its first
-detection is recorded, no further cell of it is reported, and the RSSI
-window restarts at the new group's S. Two timings that collide every burst
-are therefore captured in alternate bursts. A capture whose group holds a
-recorded timing is never abandoned, and a detection that cannot open a
-group is dropped with its matching record renewed.
+records, a new record replacing the oldest).
+
+Each record carries a miss count from 1 to 7. A detection matches a record
+when it has the record's hypothesis and a timing within 4 samples of it.
+Its count is the largest count among the records it matches, or 0 if it
+matches none. A detection that opens or joins a group uses up the records
+it matches, and a group's priority is the largest count that its members
+used up. A dropped detection renews the records it matches with its count
++ 1, or writes a new record with count 1. Counts saturate at 7.
+
+A detection whose count exceeds the priority of the gathering group
+replaces that group. The replaced members are dropped and counted, and
+their first timing is recorded with the group's priority + 1. A detection
+whose count exceeds the priority of the busy capture opens a group, and
+when that group closes, the capture is abandoned in whatever phase it has
+reached. The abandoned group's unresolved members are dropped and counted,
+the timing of its first detection is recorded with the capture's priority
++ 1, no further cell of it is reported, and the RSSI window restarts at
+the new group's S. Equal priorities never pre-empt, so the earlier group
+keeps its place. Two timings that collide in every burst are therefore
+captured in alternate bursts, and three are captured in turn, each once in
+every three bursts.
 
 The capture copies samples S to S + 127 (S taken from T0) into the capture
 SRAM, derotates them by exp(-j 2 pi h' n / 256), where h' = h - (NUM_HYP -
@@ -1987,8 +1997,12 @@ deliberate error that must be seen to fail.
      - Cells at hypothesis centres and midpoints, a busy capture, a
        collision with a recorded timing, noise only, a late decision,
        repeated bursts, a restart, a full table, and the report drain
-       against a table model. SS-RSRP within 0.1 dB of a floating-point
-       model.
+       against a table model. Pre-emption of a capture in each of its
+       phases. Three timings 9 samples apart at SSB 3 (PCI 165, 31 and
+       236, one window per burst) over six bursts, where each is captured
+       in turn and reported at least once in every three bursts, DROPS
+       rises by 2 a burst and RECORDED holds the timing that the rule
+       records last. SS-RSRP within 0.1 dB of a floating-point model.
    * - ``run_loop.sh`` (``loop_tb``)
      - ``loop_slice`` with ``csm_maf``
      - Register reset values and byte strobes, commit and preset at an
@@ -2043,11 +2057,11 @@ The expected cells of a round are formed as the partition forms them. From
 the model's samples the bench follows the PSS detection windows (candidates
 against PSS_THRESHOLD, PEAK_WINDOW and the kept peaks of Section 3.6),
 passes each window's detections through the grouping, drop and record
-rules of Section 3.7, a recorded group that abandons a capture included,
-and scores the members of each capture in search order with the model's
-integer SSS path, threshold decision included. Every run but crowd_phases
-also requires these cells to be the cells that the run lists for the
-round. The chain is followed to the end of the round's case samples and
+rules of Section 3.7, with the miss counts, priorities and abandoned
+captures, and scores the members of each capture in search order with the
+model's integer SSS path, threshold decision included. Every run but
+crowd_phases and the timings rounds of collisions also requires these
+cells to be the cells that the run lists for the round. The chain is followed to the end of the round's case samples and
 not through the noise after it, while the captures are searched, so the
 runs keep SSB positions out of that noise.
 
@@ -2125,7 +2139,15 @@ following table.
        counts a capture drop, RECORDED holds the dropped timing within 2
        samples, and DROPS[31:16] is 0. The second round scales the lines
        of each RSSI window by 0.93, so that the two RSSI values of every
-       sum differ.
+       sum differ. The timings case then puts three cells 9 samples apart
+       on partition 0 (PCI 165, 31 and 236, NID2 0, 1 and 2, 20 LSB per
+       RE in noise of 0 dB of LSB^2), played as SSB index 3 with the peaks
+       at timer 3154, 3163 and 3172, at SSB_TOLERANCE 21, PSS_THRESHOLD 40
+       and SSS_THRESHOLD 1.75. In six rounds with a burst each, the
+       detection chain model decides every capture, every report is
+       checked against it, and each PCI must be reported at least once in
+       every three bursts. DROPS rises by 2 a burst, and RECORDED holds the
+       model's last recorded timing.
    * - hypotheses
      - Cells at 0, +-3.75 and +-7.5 kHz from the raster point, one on
        each partition at SSB index 4 and one more at index 5 (L = 8), are

@@ -81,8 +81,8 @@ module sss_detector
   logic        group_closed;
   logic        group_take;
   logic        group_late;
-  logic        group_recorded;
-  logic        capture_yields;
+  logic [2:0]  group_priority;
+  logic [2:0]  busy_priority;
   logic [2:0]  abandon_count;
   logic [2:0]  group_hyp;
   logic [15:0] group_sss_start;
@@ -106,10 +106,10 @@ module sss_detector
     .peak_ssb_index    (peak_ssb_index),
     .peak_ssb_hit      (peak_ssb_hit),
     .accept            (accept),
-    .capture_yields    (capture_yields),
+    .capture_priority  (busy_priority),
     .group_ready       (group_ready),
     .group_closed      (group_closed),
-    .group_recorded    (group_recorded),
+    .group_priority    (group_priority),
     .group_take        (group_take),
     .group_late        (group_late),
     .abandon_count     (abandon_count),
@@ -137,9 +137,9 @@ module sss_detector
   // a group can close while the capture still works on the one before. An
   // RSSI that has not come by S + 255 is given up.
   //
-  // A recorded group may arm while the RSSI of the capture it abandons is
-  // still due. The new arming restarts the window, and a result that comes
-  // before the new S belongs to the old arming, so it is ignored.
+  // A group of higher priority may arm while the RSSI of the capture it
+  // abandons is still due. The new arming restarts the window, and a result
+  // that comes before the new S belongs to the old arming, so it is ignored.
   logic        rssi_outstanding;
   logic        rssi_tag;
   logic        rssi_current;
@@ -202,7 +202,7 @@ module sss_detector
   logic        preempt;
   logic        abandon;
   logic [2:0]  remaining;
-  logic        capture_recorded;
+  logic [2:0]  capture_priority;
   logic [2:0]  capture_hyp;
   logic [2:0]  member_count;
   logic [1:0]  member_nid2 [MEMBERS];
@@ -251,16 +251,16 @@ module sss_detector
     endcase
   end
 
-  // A closed group that holds a recorded timing abandons a capture whose
-  // group holds none. A member's last result clock is let through, so no
-  // cell of the abandoned group follows the abandon.
-  assign preempt = group_ready && !group_take && group_recorded && !capture_recorded && !group_late
+  // A closed group abandons a capture of lower priority. A member's last
+  // result clock is let through, so no cell of the abandoned group follows
+  // the abandon.
+  assign preempt = group_ready && !group_take && (group_priority > capture_priority) && !group_late
                 && (state != STATE_IDLE) && (remaining != 3'd0)
                 && !((state == STATE_RESULT) && (result_cycle == 4'd9));
   assign take    = group_ready && !group_take && ((state == STATE_IDLE) || preempt);
 
-  // the intake lets a recorded detection open a group over this capture
-  assign capture_yields = (state == STATE_IDLE) || !capture_recorded;
+  // a free capture has priority 0 for the intake
+  assign busy_priority = (state == STATE_IDLE) ? 3'd0 : capture_priority;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -411,10 +411,10 @@ module sss_detector
     if (!rst_n) begin
       sss_start         <= 16'd0;
       copy_start_sample <= 8'd0;
-      capture_recorded  <= 1'b0;
+      capture_priority  <= 3'd0;
     end else if (take) begin
       sss_start         <= group_sss_start;
-      capture_recorded  <= group_recorded;
+      capture_priority  <= group_priority;
       copy_start_sample <= group_sss_start[7:0] - 8'd1;
     end
   end

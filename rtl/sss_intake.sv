@@ -7,14 +7,20 @@
 // when the detector accepts one. Later ones join when they have the group's
 // hypothesis, keep the group's timing span within 4 samples and a member
 // place is free. Members are kept in descending order of PSS metric, a
-// joining member going behind every member of equal metric. A detection
-// that matches a record (timing within 4 samples and the same hypothesis)
-// replaces a group that holds no recorded detection, and the replaced
-// members are dropped and their anchor timing and hypothesis recorded. It
-// also opens a group while the capture is held by a group that holds no
-// recorded detection, which the capture then abandons. The group closes
-// with the window's last detection and waits until the capture takes it, so
-// every detection that arrives in that time is dropped.
+// joining member going behind every member of equal metric.
+//
+// Every record carries a miss count from 1 to 7. A detection matches a
+// record when it has the record's hypothesis and a timing within 4 samples,
+// and its count is the largest count it matches (0 for none). A group's
+// priority is the largest count that its members used up. A detection
+// whose count exceeds the gathering group's priority replaces the group,
+// and the replaced group's anchor timing is recorded with its priority + 1.
+// It also opens a group while the capture is held by a group of lower
+// priority, which the capture then abandons and records in the same way.
+// Equal priorities never pre-empt. A dropped detection renews the records it
+// matches with its count + 1, or writes a record of count 1. The group
+// closes with the window's last detection and waits until the capture takes
+// it, so every detection that arrives in that time is dropped.
 
 module sss_intake
   import csm_pkg::*;
@@ -36,10 +42,10 @@ module sss_intake
   input  logic        peak_ssb_hit,
 
   input  logic        accept,
-  input  logic        capture_yields,
+  input  logic [2:0]  capture_priority,
   output logic        group_ready,
   output logic        group_closed,
-  output logic        group_recorded,
+  output logic [2:0]  group_priority,
   input  logic        group_take,
   input  logic        group_late,
   input  logic [2:0]  abandon_count,
@@ -158,23 +164,27 @@ module sss_intake
   // Recorded timings
   // --------------------------------------------------------------------------
 
-  // The match of a detection against the records is formed while it waits in
-  // the lookup register. A record written or consumed by the detection now
-  // deciding is forwarded, so the registered match sees the records as they
-  // stand when the detection decides.
+  // The match of a detection against the records, and its count, are formed
+  // while it waits in the lookup register. A record written or consumed by
+  // the detection now deciding is forwarded, so the registered match sees
+  // the records as they stand when the detection decides.
   logic [13:0]        record_timer [RECORDS];
   logic [2:0]         record_hyp [RECORDS];
+  logic [2:0]         record_count [RECORDS];
   logic [RECORDS-1:0] record_valid;
   logic [RECORDS-1:0] record_match;
+  logic [2:0]         match_count;
   logic               recorded_hit;
   logic [RECORDS-1:0] stored_match;
   logic               incoming_record_match;
   logic               anchor_record_match;
   logic [RECORDS-1:0] record_match_next;
+  logic [2:0]         match_count_next;
   logic [13:0]        anchor_timer;
   logic [13:0]        abandon_timer;
   logic [2:0]         abandon_ssb;
   logic [2:0]         abandon_hyp;
+  logic [2:0]         abandon_priority;
 
   for (genvar record = 0; record < RECORDS; record++) begin : g_match
     logic [13:0] distance;
@@ -286,13 +296,13 @@ module sss_intake
     if (incoming_valid && incoming_hit) begin
       case (state)
         STATE_IDLE: begin
-          opens = accept | (recorded_hit & capture_yields);
+          opens = accept | (match_count > capture_priority);
           drops = ~opens;
         end
         STATE_GATHER: begin
           if (fits && (member_count != 3'(MEMBERS))) begin
             joins = 1'b1;
-          end else if (recorded_hit && !group_recorded) begin
+          end else if (match_count > group_priority) begin
             replaces = 1'b1;
           end else begin
             drops = 1'b1;
@@ -307,18 +317,20 @@ module sss_intake
     if (!rst_n) begin
       state          <= STATE_IDLE;
       member_count   <= 3'd0;
-      group_recorded <= 1'b0;
+      group_priority <= 3'd0;
     end else if (clear) begin
       state          <= STATE_IDLE;
       member_count   <= 3'd0;
-      group_recorded <= 1'b0;
+      group_priority <= 3'd0;
     end else begin
       if (opens || replaces) begin
         member_count   <= 3'd1;
-        group_recorded <= recorded_hit;
+        group_priority <= match_count;
       end else if (joins) begin
         member_count   <= member_count + 3'd1;
-        group_recorded <= group_recorded | recorded_hit;
+        if (match_count > group_priority) begin
+          group_priority <= match_count;
+        end
       end
 
       if (opens) begin
@@ -448,6 +460,8 @@ module sss_intake
   logic [13:0]        record_write_timer;
   logic [2:0]         record_write_hyp;
   logic [2:0]         record_write_ssb;
+  logic [2:0]         missed_priority;
+  logic [2:0]         record_write_count;
   logic [1:0]         record_pointer;
   logic [RECORDS-1:0] record_slot;
 
@@ -473,19 +487,22 @@ module sss_intake
   logic [13:0] held_timer;
   logic [2:0]  held_ssb;
   logic [2:0]  held_hyp;
+  logic [2:0]  held_priority;
   logic        abandon_pending;
   logic        abandon_write;
 
   always_ff @(posedge clk) begin
     if (group_take) begin
-      held_timer <= anchor_timer;
-      held_ssb   <= anchor_ssb;
-      held_hyp   <= group_hyp;
+      held_timer    <= anchor_timer;
+      held_ssb      <= anchor_ssb;
+      held_hyp      <= group_hyp;
+      held_priority <= group_priority;
     end
     if (group_take && (abandon_count != 3'd0)) begin
-      abandon_timer <= held_timer;
-      abandon_ssb   <= held_ssb;
-      abandon_hyp   <= held_hyp;
+      abandon_timer    <= held_timer;
+      abandon_ssb      <= held_ssb;
+      abandon_hyp      <= held_hyp;
+      abandon_priority <= held_priority;
     end
   end
 
@@ -510,16 +527,22 @@ module sss_intake
       record_write_timer = anchor_timer;
       record_write_ssb   = anchor_ssb;
       record_write_hyp   = group_hyp;
+      missed_priority    = group_priority;
     end else if (abandon_write) begin
       record_write_timer = abandon_timer;
       record_write_ssb   = abandon_ssb;
       record_write_hyp   = abandon_hyp;
+      missed_priority    = abandon_priority;
     end else begin
       record_write_timer = incoming_timer;
       record_write_ssb   = incoming_ssb;
       record_write_hyp   = incoming_hyp;
+      missed_priority    = match_count;
     end
   end
+
+  // miss count, saturating at 7
+  assign record_write_count = (missed_priority == 3'd7) ? 3'd7 : missed_priority + 3'd1;
 
   // a drop that matches a record refreshes it, otherwise the oldest is replaced
   always_comb begin
@@ -569,6 +592,7 @@ module sss_intake
       if (record_write && record_slot[record]) begin
         record_timer[record] <= record_write_timer;
         record_hyp[record]   <= record_write_hyp;
+        record_count[record] <= record_write_count;
       end
     end
   end
@@ -592,11 +616,31 @@ module sss_intake
     end
   end
 
+  // count forwarding, the largest count as a tree of two levels
+  logic [2:0] count_next [RECORDS];
+  logic [2:0] matched_count [RECORDS];
+
+  function automatic logic [2:0] larger(input logic [2:0] first, input logic [2:0] second);
+    larger = (first > second) ? first : second;
+  endfunction
+
+  always_comb begin
+    for (int record = 0; record < RECORDS; record++) begin
+      count_next[record]    = (record_write && record_slot[record]) ? record_write_count : record_count[record];
+      matched_count[record] = record_match_next[record] ? count_next[record] : 3'd0;
+    end
+  end
+
+  assign match_count_next = larger(larger(matched_count[0], matched_count[1]),
+                                   larger(matched_count[2], matched_count[3]));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_match <= '0;
+      match_count  <= 3'd0;
     end else begin
       record_match <= record_match_next & {RECORDS{~clear}};
+      match_count  <= clear ? 3'd0 : match_count_next;
     end
   end
 

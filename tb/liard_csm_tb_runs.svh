@@ -626,6 +626,74 @@
     return h < 0 ? 0 : (h >= csm_pkg::NUM_HYP ? csm_pkg::NUM_HYP - 1 : h);
   endfunction
 
+  // Three timings 9 samples apart on partition 0, one NID2 each, so that no
+  // two share a capture and one window holds all three. The case's SSB 0 is
+  // played as SSB index 3, with the peaks at timer 3154, 3163 and 3172. Six
+  // rounds with a burst each: the detection chain decides every capture,
+  // and each PCI must be reported at least once in every three bursts.
+  localparam int TURN_BURSTS = 6;
+
+  task automatic timing_turns();
+    logic [31:0] data;
+    int          first_head;
+    int          bursts_of[$];
+    int          pcis[$];
+    bit          seen;
+    load_case("timings");
+    hold_bands();
+    band_pss_threshold[0] = 24'h44A000;
+    band_write(0, PSS_THRESHOLD, {8'h0, band_pss_threshold[0]});
+    band_write(0, SSB_TOLERANCE, 32'd21);
+    band_write(0, SSS_THRESHOLD, {8'h0, SSS_THRESHOLD_RESET});
+
+    // noise alone on the other partitions, at the reset SSB_TOLERANCE
+    for (int p = 1; p < NUM_BANDS; p++)
+      band_write(p, SSB_TOLERANCE, 32'd4);
+    release_bands();
+    reg_write(band_address(0, DROPS), 32'h0);
+    for (int c = 0; c < case_cells; c++)
+      if (cell_band[c] == 0)
+        pcis.push_back(cell_pci[c]);
+    if (pcis.size() != 3)
+      fail($sformatf("bench: timings case has %0d cells on band 0, expected 3", pcis.size()));
+    round_index_map[0] = 3;
+    round_chain_decides = 1'b1;
+    for (int burst = 0; burst < TURN_BURSTS; burst++) begin
+      note($sformatf("timing turns burst %0d", burst));
+      round_cells_from_case(8'h01);
+      play_round(round_start_line(0, round_lead()), round_end_line(0), 40000);
+      first_head = heads_log[0].size();
+      run_burst();
+
+      // two of the three detections are dropped in every burst
+      reg_read(band_address(0, DROPS), data);
+      if (int'(data[15:0]) != 2 * (burst + 1))
+        fail($sformatf("timing turns burst %0d: partition 0 DROPS %08h, expected %0d capture drops", burst, data,
+                       2 * (burst + 1)));
+      reg_read(band_address(0, RECORDED), data);
+      if (!data[31] || int'(data[13:0]) != chain_last_record[0] || data[18:16] != 3'd3)
+        fail($sformatf("timing turns burst %0d: partition 0 RECORDED %08h, expected valid, SSB 3, timing %0d", burst,
+                       data, chain_last_record[0]));
+      drain_reports(2000);
+      for (int k = first_head; k < heads_log[0].size(); k++)
+        bursts_of.push_back(burst * 8192 + heads_log[0][k]);
+    end
+    round_chain_decides = 1'b0;
+    round_index_map[0] = -1;
+    for (int start = 0; start + 3 <= TURN_BURSTS; start++)
+      foreach (pcis[c]) begin
+        seen = 1'b0;
+        foreach (bursts_of[k])
+          if (bursts_of[k] / 8192 >= start && bursts_of[k] / 8192 < start + 3 && bursts_of[k] % 8192 == pcis[c] * 8 + 3)
+            seen = 1'b1;
+        if (!seen)
+          fail($sformatf("partition 0: PCI %0d of three colliding timings not reported in bursts %0d to %0d",
+                         pcis[c], start, start + 2));
+      end
+    $display("summary [%s]: timing turns, %0d reports of PCIs %0d, %0d and %0d in %0d bursts", test_name,
+             bursts_of.size(), pcis[0], pcis[1], pcis[2], TURN_BURSTS);
+  endtask
+
   task automatic run_collisions();
     int base_frequency;
     int mix_frequency;
@@ -666,6 +734,10 @@
     band_write(1, SSB_TOLERANCE, 32'd128);
     collision_rounds(1, 2, pss_peak_position(0) + 96, pss_peak_position(0), 1'b1);
     drain_reports(2000);
+    for (int p = 0; p < NUM_BANDS; p++)
+      loop_state_check(p);
+
+    timing_turns();
     for (int p = 0; p < NUM_BANDS; p++)
       loop_state_check(p);
   endtask

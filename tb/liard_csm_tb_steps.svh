@@ -459,10 +459,12 @@
     bit          last;
   } detection_t;
 
+  // a record's miss count runs from 1 to 7
   typedef struct {
     bit valid;
     int timer;
     int hypothesis;
+    int count;
   } record_t;
 
   // One capture as the intake and the detector form it
@@ -473,7 +475,7 @@
     int         anchor_timer;
     int         low;
     int         high;
-    bit         recorded;
+    int         misses;
     int         taken;
     int         abandoned;
   } group_t;
@@ -481,6 +483,7 @@
   // intake and capture state of each partition, cleared at enable
   record_t chain_records        [NUM_BANDS][4];
   int      chain_pointer        [NUM_BANDS];
+  int      chain_last_record    [NUM_BANDS];
   int      chain_resume         [NUM_BANDS];
   int      chain_rssi_due       [NUM_BANDS];
   bit      chain_busy           [NUM_BANDS];
@@ -492,8 +495,9 @@
 
   function automatic void chain_reset(input int p);
     for (int r = 0; r < 4; r++)
-      chain_records[p][r] = '{1'b0, 0, 0};
+      chain_records[p][r] = '{1'b0, 0, 0, 0};
     chain_pointer[p] = 0;
+    chain_last_record[p] = -1;
     chain_resume[p] = 0;
     chain_rssi_due[p] = 0;
     chain_busy[p] = 1'b0;
@@ -616,14 +620,19 @@
     return record.valid && record.hypothesis == detection.hypothesis && (distance <= 14'd4 || distance >= 14'h3FFC);
   endfunction
 
-  // a dropped detection refreshes the records it matches, otherwise the oldest is replaced
-  function automatic void record_write(input int p, input int timer, input int hypothesis, input bit [3:0] matched);
+  // A dropped detection renews the records it matches, otherwise the oldest
+  // is replaced. The record takes the missed priority + 1, at most 7.
+  function automatic void record_write(input int p, input int timer, input int hypothesis, input bit [3:0] matched,
+                                       input int missed);
+    int count;
+    count = missed < 7 ? missed + 1 : 7;
+    chain_last_record[p] = timer;
     if (matched != 4'b0000) begin
       for (int r = 0; r < 4; r++)
         if (matched[r])
-          chain_records[p][r] = '{1'b1, timer, hypothesis};
+          chain_records[p][r] = '{1'b1, timer, hypothesis, count};
     end else begin
-      chain_records[p][chain_pointer[p]] = '{1'b1, timer, hypothesis};
+      chain_records[p][chain_pointer[p]] = '{1'b1, timer, hypothesis, count};
       chain_pointer[p] = (chain_pointer[p] + 1) % 4;
     end
   endfunction
@@ -672,8 +681,9 @@
     intake_t    state;
     group_t     group;
     bit [3:0]   matched;
+    int         count;
+    int         holding;
     bit         accept;
-    bit         yields;
     bit         fits;
     int         offset;
     int         rank;
@@ -683,23 +693,27 @@
     capture_advance(p, t);
     state = chain_waiting[p] ? INTAKE_CLOSED : INTAKE_IDLE;
     foreach (window[k]) begin
-      for (int r = 0; r < 4; r++)
+      count = 0;
+      for (int r = 0; r < 4; r++) begin
         matched[r] = record_matches(chain_records[p][r], window[k]);
+        if (matched[r] && chain_records[p][r].count > count)
+          count = chain_records[p][r].count;
+      end
       if (window[k].ssb >= 0) begin
         case (state)
           INTAKE_IDLE: begin
             accept = t >= chain_rssi_due[p];
-            yields = !chain_busy[p] || !chain_capture[p].recorded;
-            if (accept || (matched != 4'b0000 && yields)) begin
+            holding = chain_busy[p] ? chain_capture[p].misses : 0;
+            if (accept || count > holding) begin
               group = '{members: '{window[k]}, offsets: '{0}, anchor: window[k].index,
-                        anchor_timer: window[k].timer, low: 0, high: 0, recorded: matched != 4'b0000, taken: 0,
+                        anchor_timer: window[k].timer, low: 0, high: 0, misses: count, taken: 0,
                         abandoned: -1};
               for (int r = 0; r < 4; r++)
                 if (matched[r])
                   chain_records[p][r].valid = 1'b0;
               state = INTAKE_GATHER;
             end else begin
-              record_write(p, window[k].timer, window[k].hypothesis, matched);
+              record_write(p, window[k].timer, window[k].hypothesis, matched, count);
             end
           end
           INTAKE_GATHER: begin
@@ -717,22 +731,23 @@
               group.offsets.insert(rank, offset);
               group.low = low;
               group.high = high;
-              group.recorded |= matched != 4'b0000;
+              if (count > group.misses)
+                group.misses = count;
               for (int r = 0; r < 4; r++)
                 if (matched[r])
                   chain_records[p][r].valid = 1'b0;
-            end else if (matched != 4'b0000 && !group.recorded) begin
+            end else if (count > group.misses) begin
               for (int r = 0; r < 4; r++)
                 if (matched[r])
                   chain_records[p][r].valid = 1'b0;
-              record_write(p, group.anchor_timer, group.members[0].hypothesis, 4'b0000);
+              record_write(p, group.anchor_timer, group.members[0].hypothesis, 4'b0000, group.misses);
               group = '{members: '{window[k]}, offsets: '{0}, anchor: window[k].index,
-                        anchor_timer: window[k].timer, low: 0, high: 0, recorded: 1'b1, taken: 0, abandoned: -1};
+                        anchor_timer: window[k].timer, low: 0, high: 0, misses: count, taken: 0, abandoned: -1};
             end else begin
-              record_write(p, window[k].timer, window[k].hypothesis, matched);
+              record_write(p, window[k].timer, window[k].hypothesis, matched, count);
             end
           end
-          default: record_write(p, window[k].timer, window[k].hypothesis, matched);
+          default: record_write(p, window[k].timer, window[k].hypothesis, matched, count);
         endcase
       end
       if (window[k].last && state == INTAKE_GATHER) begin
@@ -740,10 +755,11 @@
         chain_rssi_due[p] = group.anchor + group.low + csm_detect_model_pkg::SSS_OFFSET + 122;
         if (!chain_busy[p]) begin
           capture_take(p, group, t);
-        end else if (group.recorded && !chain_capture[p].recorded &&
+        end else if (group.misses > chain_capture[p].misses &&
                      t < member_due(chain_capture[p], chain_capture[p].members.size() - 1)) begin
           chain_captures[p][chain_captures[p].size() - 1].abandoned = t;
-          record_write(p, chain_capture[p].anchor_timer, chain_capture[p].members[0].hypothesis, 4'b0000);
+          record_write(p, chain_capture[p].anchor_timer, chain_capture[p].members[0].hypothesis, 4'b0000,
+                       chain_capture[p].misses);
           capture_take(p, group, t);
         end else begin
           chain_waiting[p] = 1'b1;

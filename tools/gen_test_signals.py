@@ -440,6 +440,19 @@ def build_cases(num_hyp):
         band(0, 0.0, [edge_cell(0, 5, 109, 215, 48.0, 6)]),
         band(0, 0.0, [edge_cell(0, 5, 80, 112, 48.0, 6)]),
     ]
+
+    # Three timings 9 samples apart, one NID2 each, so that no two share a
+    # capture, on the collisions rasters. Every RE is 20 LSB, so that the
+    # three SSBs, which overlap, fit 12 bits without clipping.
+    power = 10.0 * np.log10(240 * 20.0 ** 2)
+    cases["timings"] = [
+        band(3_300_000, 0.0, [cell(165, 0, power, 0, 0),
+                              cell(31, 0, power, 0, 9 * DECIMATION),
+                              cell(236, 0, power, 0, 18 * DECIMATION)]),
+        band(-5_000_000, 36.0, []),
+        band(750_000, 36.0, []),
+        band(-3_050_000, 36.0, []),
+    ]
     return cases
 
 
