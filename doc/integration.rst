@@ -335,7 +335,7 @@ model shift mode, so shift timing at the chip needs the netlist and SPEF
 with ``<level>_shift_<corner>.sdc``. Sign-off timed shift mode at three
 corners at both levels, with 24.265 ns of setup and 0.090 ns of hold slack
 at the top (top-signoff-15), and ``make gate-sims`` shifts a pattern
-through every chain of both placed netlists.
+through every chain of both final netlists.
 
 
 Layout

@@ -13,7 +13,8 @@ WNS drift from each flow stage to sign-off. A sixth script fits the flow's
 layer RC and a seventh the values of the guide RC estimate from the same
 data as the correlation, an eighth checks antennas on nets that cross a
 partition's edge, and a ninth proves at module level that chosen surviving
-mutants change no output.
+mutants change no output. Two gate-level simulations, a scan flush and a
+four-state reset simulation, run on each level's final netlist.
 
 Conventions
 ===========
@@ -302,6 +303,31 @@ longer has the text that it rewrites, or when KLayout writes no report.
 Its self-test draws one gate on a 100 x 100 um Metal1 plate with no diode,
 and passes only when the deck reports it.
 
+
+Gate-Level Simulations
+======================
+
+``scripts/scan_flush.sh LEVEL NETLIST [PARTITION_NETLIST]`` traces each
+scan chain of a netlist from its ``scan_in`` bit through SCD pins, buffers
+and inverters to its ``scan_out`` bit (``scripts/netlist_bench.py``), then
+shifts a pattern through every chain in Verilator with two-state cell
+models written from the kit's Liberty functions
+(``scripts/cell_models.py``). Each chain must pass its length and data.
+``scripts/reset_sim.sh`` simulates the same netlist in Icarus with
+four-state cell models, asserts and releases each reset, and fails when a
+control output is unknown at the end: ``cfg_ack``, ``burst_open``,
+``burst_close`` and ``rpt_valid`` of the partition, and ``apb_pready``,
+``apb_pslverr``, ``irq`` and the gain words of the top. The top reads the
+partition's netlist too, so that its chains and resets run through all four
+partitions.
+
+``scripts/project_checks.sh`` runs both on the final netlists that the
+sign-off runs read (``layout/final.v`` of each level), after the tree,
+repair, ECO and hold stages have edited the chain links, and ``make
+gate-sims`` runs them on ``build/LEVEL/final.v``. The self-test of the scan
+flush cuts one chain and holds one flop of another, and must find both. The
+self-test of the reset simulation takes the reset off one control output's
+register, and must find that output unknown.
 
 Mutant Proofs
 =============
