@@ -9,18 +9,20 @@
 // place is free. Members are kept in descending order of PSS metric, a
 // joining member going behind every member of equal metric.
 //
-// Every record carries a miss count from 1 to 7. A detection matches a
-// record when it has the record's hypothesis and a timing within 4 samples,
-// and its count is the largest count it matches (0 for none). A group's
-// priority is the largest count that its members used up. A detection
-// whose count exceeds the gathering group's priority replaces the group,
-// and the replaced group's anchor timing is recorded with its priority + 1.
-// It also opens a group while the capture is held by a group of lower
-// priority, which the capture then abandons and records in the same way.
-// Equal priorities never pre-empt. A dropped detection renews the records it
-// matches with its count + 1, or writes a record of count 1. The group
-// closes with the window's last detection and waits until the capture takes
-// it, so every detection that arrives in that time is dropped.
+// There are 6 records, each with a timing, a hypothesis and a miss count
+// from 1 to 7. A detection matches a record when it has the record's
+// hypothesis and a timing within 4 samples, and its count is the largest
+// count it matches (0 for none). A group's priority is the largest count
+// that its members used up. A detection whose count exceeds the gathering
+// group's priority replaces the group, and the replaced group's anchor
+// timing is recorded with its priority + 1. It also opens a group while the
+// capture is held by a group of lower priority, which the capture then
+// abandons and records in the same way. Equal priorities never pre-empt. A
+// dropped detection renews the records it matches with its count + 1, or
+// writes a record of count 1. A new record takes the first free place, or
+// the places in turn when every place is taken. The group closes with the
+// window's last detection and waits until the capture takes it, so every
+// detection that arrives in that time is dropped.
 
 module sss_intake
   import csm_pkg::*;
@@ -66,7 +68,7 @@ module sss_intake
 );
 
   localparam int MEMBERS = 2 * NUM_NID2;
-  localparam int RECORDS = 4;
+  localparam int RECORDS = MEMBERS;
 
   // SSS useful part after the PSS peak
   localparam int SSS_OFFSET = 147;
@@ -462,7 +464,7 @@ module sss_intake
   logic [2:0]         record_write_ssb;
   logic [2:0]         missed_priority;
   logic [2:0]         record_write_count;
-  logic [1:0]         record_pointer;
+  logic [2:0]         record_pointer;
   logic [RECORDS-1:0] record_slot;
 
   // A group taken too late for its copy is dropped without a record. The
@@ -544,11 +546,46 @@ module sss_intake
   // miss count, saturating at 7
   assign record_write_count = (missed_priority == 3'd7) ? 3'd7 : missed_priority + 3'd1;
 
-  // a drop that matches a record refreshes it, otherwise the oldest is replaced
+  // The first free place is found both for the records as they stand and
+  // for the records less those matched, which a detection that opens, joins
+  // or replaces uses up in the clock of the write.
+  logic               consumes;
+  logic [RECORDS-1:0] free_kept;
+  logic [RECORDS-1:0] free_used;
+  logic [RECORDS-1:0] first_free_kept;
+  logic [RECORDS-1:0] first_free_used;
+  logic [RECORDS-1:0] first_free;
+  logic               any_free;
+
+  assign consumes  = opens || joins || replaces;
+  assign free_kept = ~record_valid;
+  assign free_used = ~record_valid | record_match;
+
+  always_comb begin
+    first_free_kept = '0;
+    first_free_used = '0;
+    for (int record = RECORDS - 1; record >= 0; record--) begin
+      if (free_kept[record]) begin
+        first_free_kept = '0;
+        first_free_kept[record] = 1'b1;
+      end
+      if (free_used[record]) begin
+        first_free_used = '0;
+        first_free_used[record] = 1'b1;
+      end
+    end
+  end
+
+  assign first_free = consumes ? first_free_used : first_free_kept;
+  assign any_free   = consumes ? (|free_used) : (|free_kept);
+
+  // a drop that matches a record renews it
   always_comb begin
     record_slot = '0;
     if (drops && recorded_hit) begin
       record_slot = record_match;
+    end else if (any_free) begin
+      record_slot = first_free;
     end else begin
       record_slot[record_pointer] = 1'b1;
     end
@@ -557,14 +594,14 @@ module sss_intake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid    <= '0;
-      record_pointer  <= 2'd0;
+      record_pointer  <= 3'd0;
       recorded_valid  <= 1'b0;
       recorded_timing <= 14'd0;
       recorded_ssb    <= 3'd0;
       recorded_hyp    <= 3'd0;
     end else if (clear) begin
       record_valid    <= '0;
-      record_pointer  <= 2'd0;
+      record_pointer  <= 3'd0;
       recorded_valid  <= 1'b0;
     end else begin
       if (opens || joins || replaces) begin
@@ -576,8 +613,9 @@ module sss_intake
             record_valid[record] <= 1'b1;
           end
         end
-        if (!(drops && recorded_hit)) begin
-          record_pointer <= record_pointer + 2'd1;
+        // the pointer moves only when every place is taken
+        if (!(drops && recorded_hit) && !any_free) begin
+          record_pointer <= (record_pointer == 3'(RECORDS - 1)) ? 3'd0 : record_pointer + 3'd1;
         end
         recorded_valid  <= 1'b1;
         recorded_timing <= record_write_timer;
@@ -616,9 +654,10 @@ module sss_intake
     end
   end
 
-  // count forwarding, the largest count as a tree of two levels
+  // count forwarding, the largest count as a tree of pairs
   logic [2:0] count_next [RECORDS];
   logic [2:0] matched_count [RECORDS];
+  logic [2:0] pair_count [RECORDS / 2];
 
   function automatic logic [2:0] larger(input logic [2:0] first, input logic [2:0] second);
     larger = (first > second) ? first : second;
@@ -631,8 +670,11 @@ module sss_intake
     end
   end
 
-  assign match_count_next = larger(larger(matched_count[0], matched_count[1]),
-                                   larger(matched_count[2], matched_count[3]));
+  for (genvar pair = 0; pair < RECORDS / 2; pair++) begin : g_pair
+    assign pair_count[pair] = larger(matched_count[2 * pair], matched_count[2 * pair + 1]);
+  end
+
+  assign match_count_next = larger(larger(pair_count[0], pair_count[1]), pair_count[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -460,6 +460,8 @@
   } detection_t;
 
   // a record's miss count runs from 1 to 7
+  localparam int CHAIN_RECORDS = 6;
+
   typedef struct {
     bit valid;
     int timer;
@@ -481,7 +483,7 @@
   } group_t;
 
   // intake and capture state of each partition, cleared at enable
-  record_t chain_records        [NUM_BANDS][4];
+  record_t chain_records        [NUM_BANDS][CHAIN_RECORDS];
   int      chain_pointer        [NUM_BANDS];
   int      chain_last_record    [NUM_BANDS];
   int      chain_resume         [NUM_BANDS];
@@ -494,7 +496,7 @@
   bit      round_chain_decides  = 1'b0;
 
   function automatic void chain_reset(input int p);
-    for (int r = 0; r < 4; r++)
+    for (int r = 0; r < CHAIN_RECORDS; r++)
       chain_records[p][r] = '{1'b0, 0, 0, 0};
     chain_pointer[p] = 0;
     chain_last_record[p] = -1;
@@ -620,21 +622,30 @@
     return record.valid && record.hypothesis == detection.hypothesis && (distance <= 14'd4 || distance >= 14'h3FFC);
   endfunction
 
-  // A dropped detection renews the records it matches, otherwise the oldest
-  // is replaced. The record takes the missed priority + 1, at most 7.
-  function automatic void record_write(input int p, input int timer, input int hypothesis, input bit [3:0] matched,
-                                       input int missed);
+  // A dropped detection renews the records it matches. A new record takes
+  // the first free place, or the places in turn when every place is taken.
+  // The record takes the missed priority + 1, at most 7.
+  function automatic void record_write(input int p, input int timer, input int hypothesis,
+                                       input bit [CHAIN_RECORDS-1:0] matched, input int missed);
     int count;
+    int place;
     count = missed < 7 ? missed + 1 : 7;
     chain_last_record[p] = timer;
-    if (matched != 4'b0000) begin
-      for (int r = 0; r < 4; r++)
+    if (matched != '0) begin
+      for (int r = 0; r < CHAIN_RECORDS; r++)
         if (matched[r])
           chain_records[p][r] = '{1'b1, timer, hypothesis, count};
-    end else begin
-      chain_records[p][chain_pointer[p]] = '{1'b1, timer, hypothesis, count};
-      chain_pointer[p] = (chain_pointer[p] + 1) % 4;
+      return;
     end
+    place = -1;
+    for (int r = CHAIN_RECORDS - 1; r >= 0; r--)
+      if (!chain_records[p][r].valid)
+        place = r;
+    if (place < 0) begin
+      place = chain_pointer[p];
+      chain_pointer[p] = (chain_pointer[p] + 1) % CHAIN_RECORDS;
+    end
+    chain_records[p][place] = '{1'b1, timer, hypothesis, count};
   endfunction
 
   // Member k of a capture reaches the table about 451 + 114 k samples after
@@ -678,23 +689,23 @@
   // rules, decided at sample t after the window's end.
   function automatic void chain_intake(input int p, input detection_t window[$], input int t);
     typedef enum {INTAKE_IDLE, INTAKE_GATHER, INTAKE_CLOSED} intake_t;
-    intake_t    state;
-    group_t     group;
-    bit [3:0]   matched;
-    int         count;
-    int         holding;
-    bit         accept;
-    bit         fits;
-    int         offset;
-    int         rank;
-    int         low;
-    int         high;
+    intake_t                state;
+    group_t                 group;
+    bit [CHAIN_RECORDS-1:0] matched;
+    int                     count;
+    int                     holding;
+    bit                     accept;
+    bit                     fits;
+    int                     offset;
+    int                     rank;
+    int                     low;
+    int                     high;
 
     capture_advance(p, t);
     state = chain_waiting[p] ? INTAKE_CLOSED : INTAKE_IDLE;
     foreach (window[k]) begin
       count = 0;
-      for (int r = 0; r < 4; r++) begin
+      for (int r = 0; r < CHAIN_RECORDS; r++) begin
         matched[r] = record_matches(chain_records[p][r], window[k]);
         if (matched[r] && chain_records[p][r].count > count)
           count = chain_records[p][r].count;
@@ -708,7 +719,7 @@
               group = '{members: '{window[k]}, offsets: '{0}, anchor: window[k].index,
                         anchor_timer: window[k].timer, low: 0, high: 0, misses: count, taken: 0,
                         abandoned: -1};
-              for (int r = 0; r < 4; r++)
+              for (int r = 0; r < CHAIN_RECORDS; r++)
                 if (matched[r])
                   chain_records[p][r].valid = 1'b0;
               state = INTAKE_GATHER;
@@ -733,14 +744,14 @@
               group.high = high;
               if (count > group.misses)
                 group.misses = count;
-              for (int r = 0; r < 4; r++)
+              for (int r = 0; r < CHAIN_RECORDS; r++)
                 if (matched[r])
                   chain_records[p][r].valid = 1'b0;
             end else if (count > group.misses) begin
-              for (int r = 0; r < 4; r++)
+              for (int r = 0; r < CHAIN_RECORDS; r++)
                 if (matched[r])
                   chain_records[p][r].valid = 1'b0;
-              record_write(p, group.anchor_timer, group.members[0].hypothesis, 4'b0000, group.misses);
+              record_write(p, group.anchor_timer, group.members[0].hypothesis, '0, group.misses);
               group = '{members: '{window[k]}, offsets: '{0}, anchor: window[k].index,
                         anchor_timer: window[k].timer, low: 0, high: 0, misses: count, taken: 0, abandoned: -1};
             end else begin
@@ -758,7 +769,7 @@
         end else if (group.misses > chain_capture[p].misses &&
                      t < member_due(chain_capture[p], chain_capture[p].members.size() - 1)) begin
           chain_captures[p][chain_captures[p].size() - 1].abandoned = t;
-          record_write(p, chain_capture[p].anchor_timer, chain_capture[p].members[0].hypothesis, 4'b0000,
+          record_write(p, chain_capture[p].anchor_timer, chain_capture[p].members[0].hypothesis, '0,
                        chain_capture[p].misses);
           capture_take(p, group, t);
         end else begin

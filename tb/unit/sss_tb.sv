@@ -15,7 +15,7 @@ module sss_tb;
   localparam real PI            = 3.14159265358979323846;
   localparam int  SLOT_CLOCKS   = 60;
   localparam int  HALF_FRAME    = 9600;
-  localparam int  RECORD_LENGTH = 14 * 9600;
+  localparam int  RECORD_LENGTH = 26 * 9600;
   localparam int  RSSI_ADVANCE  = 106;
   localparam int  SSS_OFFSET    = 147;
   // the specification allows 0.5 dB; the datapath stays within 0.02 dB, and
@@ -861,14 +861,17 @@ module sss_tb;
   window_t preempt_windows [$];
   int      preempt_drops [3] = '{0, 0, 0};
 
-  // three timings 9 samples apart at SSB 3 in half frames 8 to 13, one
-  // window per burst: detection order A, B, C gives captures A, B, C in turn
-  localparam int TURN_START  = 8 * HALF_FRAME;
-  localparam int TURN_BURSTS = 6;
+  // Timings that collide in every burst: N timings 9 samples apart at SSB
+  // 3, one window per burst for 2 N bursts from a restart. Detections come
+  // in NID2 order, two to a NID2 when N > 3. The captures rotate in
+  // detection order, and each burst drops the other N - 1.
+  localparam int TURN_CASES   = 2;
   localparam int TURN_SPACING = 9;
-  localparam int TURN_PCI [3] = '{165, 31, 236};
+  localparam int TURN_COUNT [TURN_CASES] = '{3, 6};
+  localparam int TURN_FIRST [TURN_CASES] = '{8, 14};
+  localparam int TURN_PCI [TURN_CASES][6] = '{'{165, 31, 236, 0, 0, 0}, '{165, 12, 31, 421, 236, 578}};
 
-  window_t turn_windows [$];
+  window_t turn_windows [TURN_CASES][$];
 
   initial begin
     int frame [4];
@@ -990,17 +993,23 @@ module sss_tb;
         if (burst != 1) preempt_drops[burst]++;
       end
     end
-    for (int burst = 0; burst < TURN_BURSTS; burst++) begin
-      int peak;
-      peak = TURN_START + burst * HALF_FRAME + ssb_peak(3);
-      window = window_of($sformatf("turn %0d", burst), peak + 2 * TURN_SPACING + 64,
-                         peak + TURN_SPACING * (burst % 3), CENTRE_HYP);
-      for (int timing = 0; timing < 3; timing++) begin
-        add_cell(peak + TURN_SPACING * timing, STRONG, centre_hz, TURN_PCI[timing] / 3, TURN_PCI[timing] % 3);
-        window.detections.push_back(detection(TURN_PCI[timing] % 3, CENTRE_HYP, peak + TURN_SPACING * timing,
-                                              timing == burst % 3, TURN_PCI[timing]));
+    for (int turn_case = 0; turn_case < TURN_CASES; turn_case++) begin
+      int count;
+      count = TURN_COUNT[turn_case];
+      for (int burst = 0; burst < 2 * count; burst++) begin
+        int peak;
+        peak = (TURN_FIRST[turn_case] + burst) * HALF_FRAME + ssb_peak(3);
+        window = window_of($sformatf("turn %0d/%0d", count, burst), peak + (count - 1) * TURN_SPACING + 64,
+                           peak + TURN_SPACING * (burst % count), CENTRE_HYP);
+        for (int timing = 0; timing < count; timing++) begin
+          int pci;
+          pci = TURN_PCI[turn_case][timing];
+          add_cell(peak + TURN_SPACING * timing, STRONG, centre_hz, pci / 3, pci % 3);
+          window.detections.push_back(detection(pci % 3, CENTRE_HYP, peak + TURN_SPACING * timing,
+                                                timing == burst % count, pci));
+        end
+        turn_windows[turn_case].push_back(window);
       end
-      turn_windows.push_back(window);
     end
     quantize(8.0);
 
@@ -1138,7 +1147,9 @@ module sss_tb;
     preempt_windows.sort(entry) with (entry.deliver_index);
     foreach (windows[index]) model_window(windows[index]);
     foreach (preempt_windows[index]) model_window(preempt_windows[index]);
-    foreach (turn_windows[index]) model_window(turn_windows[index]);
+    for (int turn_case = 0; turn_case < TURN_CASES; turn_case++) begin
+      foreach (turn_windows[turn_case][index]) model_window(turn_windows[turn_case][index]);
+    end
 
     // reset and start
     repeat (5) @(posedge clk);
@@ -1287,35 +1298,45 @@ module sss_tb;
       check_drain(burst + 1, preempt_drops[burst], $sformatf("pre-emption burst %0d", burst + 1));
     end
 
-    // three timings in turn: each burst drops two detections, and the last
-    // record written is C's, or A's in the burst where C wins
-    begin
-      bit reported [TURN_BURSTS][3];
-      for (int burst = 0; burst < TURN_BURSTS; burst++) begin
-        int base;
-        int dropped_before;
-        int cells_due;
-        int peak;
-        int timing;
-        base = TURN_START + burst * HALF_FRAME;
+    // timings in turn, each case from a restart: the last record written in
+    // a burst is timing N - 1's, or timing 0's in the burst where N - 1 wins
+    for (int turn_case = 0; turn_case < TURN_CASES; turn_case++) begin
+      int count;
+      int failed_before;
+      bit reported [12][6];
+      count = TURN_COUNT[turn_case];
+      failed_before = failed;
+      enable_start <= 1'b1;
+      @(posedge clk);
+      enable_start <= 1'b0;
+      for (int burst = 0; burst < 2 * count; burst++) begin
+        window_t current;
+        int      base;
+        int      dropped_before;
+        int      cells_due;
+        int      peak;
+        int      timing;
+        current = turn_windows[turn_case][burst];
+        base = (TURN_FIRST[turn_case] + burst) * HALF_FRAME;
         peak = base + ssb_peak(3);
         dropped_before = int'(drop_count);
-        send_window(turn_windows[burst]);
+        send_window(current);
         repeat (12) @(posedge clk);
-        timing = timer_of(peak + ((burst % 3 == 2) ? 0 : 2 * TURN_SPACING));
+        timing = timer_of(peak + ((burst % count == count - 1) ? 0 : (count - 1) * TURN_SPACING));
         check(recorded_valid && (int'(recorded_timing) == timing) && (recorded_ssb == 3'd3),
-              $sformatf("turn %0d: recorded timing %0d SSB %0d, expected %0d SSB 3", burst, recorded_timing,
+              $sformatf("%s: recorded timing %0d SSB %0d, expected %0d SSB 3", current.name, recorded_timing,
                         recorded_ssb, timing));
         wait_index(base + 5000);
         cells_due = cells_before(base + HALF_FRAME);
-        check(cells_seen == cells_due, $sformatf("turn %0d: %0d cells seen, %0d expected", burst, cells_seen,
+        check(cells_seen == cells_due, $sformatf("%s: %0d cells seen, %0d expected", current.name, cells_seen,
                                                  cells_due));
-        check(int'(drop_count) == dropped_before + 2,
-              $sformatf("turn %0d: drop count %0d, expected %0d", burst, drop_count, dropped_before + 2));
-        for (int member = 0; member < 3; member++) begin
+        check(int'(drop_count) == dropped_before + count - 1,
+              $sformatf("%s: drop count %0d, expected %0d", current.name, drop_count,
+                        dropped_before + count - 1));
+        for (int member = 0; member < count; member++) begin
           reported[burst][member] = 1'b0;
           foreach (table_model[entry]) begin
-            if ((table_model[entry].pci == TURN_PCI[member]) && (table_model[entry].ssb == 3)
+            if ((table_model[entry].pci == TURN_PCI[turn_case][member]) && (table_model[entry].ssb == 3)
                 && (table_model[entry].count == 1)) begin
               reported[burst][member] = 1'b1;
             end
@@ -1325,14 +1346,20 @@ module sss_tb;
         @(posedge clk);
         burst_close <= 1'b0;
         repeat (2000) @(posedge clk);
-        check_drain(4 + burst, 2, $sformatf("turn %0d", burst));
+        check_drain(burst, count - 1, current.name);
       end
-      for (int start = 0; start + 3 <= TURN_BURSTS; start++) begin
-        for (int member = 0; member < 3; member++) begin
-          check(reported[start][member] || reported[start + 1][member] || reported[start + 2][member],
-                $sformatf("PCI %0d not reported in turn bursts %0d to %0d", TURN_PCI[member], start, start + 2));
+
+      // every timing is reported in every N bursts
+      for (int start = 0; start + count <= 2 * count; start++) begin
+        for (int member = 0; member < count; member++) begin
+          bit seen;
+          seen = 1'b0;
+          for (int burst = start; burst < start + count; burst++) seen |= reported[burst][member];
+          check(seen, $sformatf("PCI %0d not reported in bursts %0d to %0d of %0d timings",
+                                TURN_PCI[turn_case][member], start, start + count - 1, count));
         end
       end
+      $display("turn %0d timings over %0d bursts: %0d checks failed", count, 2 * count, failed - failed_before);
     end
     check(cells_seen == expected.size(), $sformatf("%0d cells seen, %0d expected", cells_seen, expected.size()));
 
@@ -1510,7 +1537,7 @@ module sss_tb;
 
   // watchdog
   initial begin
-    #100ms;
+    #150ms;
     $display("FAIL watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
