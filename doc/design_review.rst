@@ -82,20 +82,21 @@ The findings of the architecture review are given in the following table.
        detection whose count exceeds the priority of the gathering group or
        of the capture replaces that group or abandons that capture, and the
        loser is recorded with its priority + 1. Equal priorities never
-       pre-empt. Two timings that collide in every burst are captured in
-       alternate bursts and three in turn, each once in every three bursts.
-       The detector keeps two peaks per NID2. With four or more such
-       timings the oldest of the 4 records can be replaced before it is
-       used, so that case is open.
+       pre-empt. The intake keeps 6 records, as many as the detections
+       of one window, and a new record takes a free record first. N
+       timings that collide in every burst are captured in turn, each once
+       in every N bursts, for N up to 7.
      - collisions run (cells 2 samples apart, a shared pair and a cell
        96 samples (50 us) later captured in turn over two rounds in one
        burst, two cells with the same NID2, three cells 9 samples apart
        over six bursts), SSS unit bench (pre-emption in each capture
-       phase, three timings over six bursts)
-     - passes for two and three timings: collisions run (timings case,
-       PCI 165, 31 and 236 each reported once in every three bursts) and
-       the SSS unit bench (96-sample pair over three bursts, three timings
-       over six bursts); open for four or more
+       phase, 96-sample pair over three bursts, three timings over six
+       bursts, six timings over twelve bursts)
+     - passes for two, three and six timings: collisions run (96-sample
+       pair, timings case with PCI 165, 31 and 236 each reported once in
+       every three bursts) and the SSS unit bench (96-sample pair over
+       three bursts, three timings over six bursts, six timings over
+       twelve bursts)
    * - Cells sharing a capture get the same SS-RSRP
      - Cells at -80 and -90 dBm share a capture. RSRP taken as the power
        of the 127 SSS subcarriers is their sum, so the weaker cell reads

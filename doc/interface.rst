@@ -952,11 +952,12 @@ The outcomes where detections meet are given in the following table.
        scored at its own timing.
    * - Detection with another hypothesis or timing while the capture is
        busy
-     - Dropped, counted in DROPS and recorded (timing, SSB index and a
-       miss count, up to 4 records). A record it matches (same hypothesis,
-       timing within 4 samples) is renewed with the largest matched count
-       + 1, at most 7. Otherwise a new record of count 1 replaces the
-       oldest.
+     - Dropped, counted in DROPS and recorded in one of 6 records with
+       its timing, hypothesis and a miss count. RECORDED shows the newest
+       record written. A record it matches (same hypothesis, timing within
+       4 samples) is renewed with the largest matched count + 1, at most
+       7. Otherwise a new record of count 1 takes the first free record,
+       or, when all 6 are in use, overwrites them in rotation.
    * - Detection that matches a record, against a gathering group
      - Replaces the group when its matched count exceeds the group's
        priority, the largest count that the group's members used up. The
@@ -971,6 +972,8 @@ The outcomes where detections meet are given in the following table.
        priority + 1, and no further cell of it is reported.
    * - Groups of equal priority
      - Never pre-empt each other. The earlier group keeps its place.
+   * - N timings that collide in every burst, N up to 7
+     - Captured in turn, each once in every N bursts.
    * - Two detections with the same NID2 in one capture
      - The second cannot take the NID1 already assigned to the first, so
        they never resolve to the same PCI.

@@ -562,16 +562,20 @@ One capture runs at a time. Detections of one window that have the same
 hypothesis and timings within 4 samples of each other (inside the 9-sample
 cyclic prefix) share one capture, taken at their earliest timing T0. Any
 other detection is captured only if the capture is free. Otherwise it is
-dropped, counted, and recorded with its timing and SSB index (up to 4
-records, a new record replacing the oldest).
+dropped, counted, and recorded with its timing and SSB index.
 
-Each record carries a miss count from 1 to 7. A detection matches a record
-when it has the record's hypothesis and a timing within 4 samples of it.
+The intake keeps 6 records, as many as the detections that one window can
+bring (two per NID2). Each record holds a timing, a hypothesis and a miss
+count from 1 to 7. A detection matches a record when it has the record's
+hypothesis and a timing within 4 samples of it.
 Its count is the largest count among the records it matches, or 0 if it
 matches none. A detection that opens or joins a group uses up the records
 it matches, and a group's priority is the largest count that its members
 used up. A dropped detection renews the records it matches with its count
-+ 1, or writes a new record with count 1. Counts saturate at 7.
++ 1, or writes a new record with count 1. Counts saturate at 7. A new
+record takes the first free record, and a record used up in the same clock
+counts as free. When all 6 are in use, new records overwrite them in
+rotation, which advances only on such a write.
 
 A detection whose count exceeds the priority of the gathering group
 replaces that group. The replaced members are dropped and counted, and
@@ -582,9 +586,10 @@ reached. The abandoned group's unresolved members are dropped and counted,
 the timing of its first detection is recorded with the capture's priority
 + 1, no further cell of it is reported, and the RSSI window restarts at
 the new group's S. Equal priorities never pre-empt, so the earlier group
-keeps its place. Two timings that collide in every burst are therefore
-captured in alternate bursts, and three are captured in turn, each once in
-every three bursts.
+keeps its place. N timings that collide in every burst are therefore
+captured in turn, each once in every N bursts, for N up to 7 (the number of
+records plus one). Each burst leaves a record for every timing that it does
+not capture, so N - 1 records stay in use.
 
 The capture copies samples S to S + 127 (S taken from T0) into the capture
 SRAM, derotates them by exp(-j 2 pi h' n / 256), where h' = h - (NUM_HYP -
@@ -2009,11 +2014,14 @@ deliberate error that must be seen to fail.
        collision with a recorded timing, noise only, a late decision,
        repeated bursts, a restart, a full table, and the report drain
        against a table model. Pre-emption of a capture in each of its
-       phases. Three timings 9 samples apart at SSB 3 (PCI 165, 31 and
-       236, one window per burst) over six bursts, where each is captured
-       in turn and reported at least once in every three bursts, DROPS
-       rises by 2 a burst and RECORDED holds the timing that the rule
-       records last. SS-RSRP within 0.1 dB of a floating-point model.
+       phases. N timings 9 samples apart at SSB 3, one window per burst,
+       each case from a restart over 2N bursts: N = 3 (PCI 165, 31 and
+       236) and N = 6 (PCI 165, 12, 31, 421, 236 and 578, two to a NID2).
+       The captures rotate in detection order, each timing is reported
+       with its own sums at least once in every N bursts, DROPS rises by
+       N - 1 a burst, and RECORDED holds timing N - 1, or timing 0 in the
+       burst that captures timing N - 1. SS-RSRP within 0.1 dB of a
+       floating-point model.
    * - ``run_loop.sh`` (``loop_tb``)
      - ``loop_slice`` with ``csm_maf``
      - Register reset values and byte strobes, commit and preset at an

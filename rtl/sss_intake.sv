@@ -654,13 +654,25 @@ module sss_intake
     end
   end
 
-  // count forwarding, the largest count as a tree of pairs
+  // count forwarding, the largest count as a tree of two levels
   logic [2:0] count_next [RECORDS];
   logic [2:0] matched_count [RECORDS];
   logic [2:0] pair_count [RECORDS / 2];
 
   function automatic logic [2:0] larger(input logic [2:0] first, input logic [2:0] second);
     larger = (first > second) ? first : second;
+  endfunction
+
+  // the three comparisons run side by side
+  function automatic logic [2:0] largest(input logic [2:0] first, input logic [2:0] second,
+                                         input logic [2:0] third);
+    if ((first >= second) && (first >= third)) begin
+      largest = first;
+    end else if (second >= third) begin
+      largest = second;
+    end else begin
+      largest = third;
+    end
   endfunction
 
   always_comb begin
@@ -674,7 +686,7 @@ module sss_intake
     assign pair_count[pair] = larger(matched_count[2 * pair], matched_count[2 * pair + 1]);
   end
 
-  assign match_count_next = larger(larger(pair_count[0], pair_count[1]), pair_count[2]);
+  assign match_count_next = largest(pair_count[0], pair_count[1], pair_count[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
