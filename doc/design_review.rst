@@ -96,7 +96,10 @@ The findings of the architecture review are given in the following table.
        pair, timings case with PCI 165, 31 and 236 each reported once in
        every three bursts) and the SSS unit bench (96-sample pair over
        three bursts, three timings over six bursts, six timings over
-       twelve bursts)
+       twelve bursts). Seven timings need more than one window in a burst
+       and are not simulated. Records left by earlier drops can change the
+       order of the turn in the first N bursts after enable; each unit
+       bench case starts from an enable.
    * - Cells sharing a capture get the same SS-RSRP
      - Cells at -80 and -90 dBm share a capture. RSRP taken as the power
        of the 127 SSS subcarriers is their sum, so the weaker cell reads
