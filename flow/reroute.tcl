@@ -3,18 +3,24 @@
 # Legalizing and rerouting an edited routed database
 # ============================================================================
 
-# Each cell's master and place, so that the nets of every cell that an
-# edit adds, resizes or moves can be rerouted.
+# Each cell's master, place and the net on each of its pins, so that the
+# nets of every cell that an edit adds, resizes or moves, and every net that
+# a pin swap or a new buffer moves between pins, can be rerouted.
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
   }
   return $states
 }
 
-# Cells that the edit left alone are locked around legalization, so that
-# only new and resized cells move.
+# Cells whose master and place the edit left alone are locked around
+# legalization, so that only new and resized cells move.
 proc legalize_changed {before} {
   set block  [ord::get_db_block]
   set states [cell_states]
@@ -22,7 +28,7 @@ proc legalize_changed {before} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-        [dict get $before $name] eq [dict get $states $name]} {
+        [lrange [dict get $before $name] 0 2] eq [lrange [dict get $states $name] 0 2]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -34,15 +40,32 @@ proc legalize_changed {before} {
   check_placement -verbose
 }
 
-# The wires of every net of an added, changed or moved cell, and of the
-# nets named, are removed for the incremental route to lay again. Returns
-# the count of nets and of cells.
+# The wires of every net of an added, changed or moved cell, of every net
+# that gained or lost a pin of an unchanged cell, and of the nets named, are
+# removed for the incremental route to lay again. Repair's pin swaps move
+# nets between the inputs of a cell that keeps its master and place; their
+# old wires would otherwise stay as opens. Returns the count of nets and of
+# cells.
 proc unroute_changed {before extra_nets} {
   set block   [ord::get_db_block]
   set after   [cell_states]
   set touched {}
   dict for {name state} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $state 0 2]} {
+      foreach old_net [lindex [dict get $before $name] 3] new_net [lindex $state 3] {
+        if {$old_net eq $new_net} {
+          continue
+        }
+        foreach net_name [list $old_net $new_net] {
+          set net [$block findNet $net_name]
+          if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+            dict set touched $net_name $net
+          }
+        }
+      }
       continue
     }
     foreach iterm [[$block findInst $name] getITerms] {
