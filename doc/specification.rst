@@ -2174,8 +2174,15 @@ following table.
        after the cell, of odd NID1 and weaker in the PSS symbol but
        stronger from the PBCH symbol on, shares the cell's capture; with
        the cell's NID1 excluded after its cancellation, the echo falls
-       below SSS_THRESHOLD and is discarded. The strobes come at the 3-clock
-       minimum spacing: two slots of 48 clocks (16 strobes 3 clocks apart)
+       below SSS_THRESHOLD and is discarded. On partition 2, PCI 327 of
+       the case's band 3 is added 185 samples after the cell, at
+       SSB_TOLERANCE 255 and a peak window of 120 samples. Its group
+       closes after the first capture's RSSI is in and while that capture
+       is still busy, waits, and is taken when the capture frees. Neither
+       group holds a record, so the waiting group never abandons the
+       capture. Both cells are reported, each with a count of 1 and its own
+       SS-RSRP and RSSI, and DROPS does not rise. The strobes come at the
+       3-clock minimum spacing: two slots of 48 clocks (16 strobes 3 clocks apart)
        and one of 84 clocks. A burst window across the start of the first
        SSS symbol runs the burst and RSSI sums together, and the burst
        power stays exact. SLOT_HWM is exactly 48 and no spacing error is
@@ -2327,7 +2334,7 @@ are listed in the following table.
        bench holds test_mode at 0, and the scan flush simulation holds
        both resets inactive.
 
-The nine runs simulate about 1,439,000 ``clk_core`` cycles in all, of
+The nine runs simulate about 1,724,000 ``clk_core`` cycles in all, of
 which queue_full takes 701,000. Sign-off's bench check timed them at 39.3 s
 for the partition and 38.6 s for the top (sss-bitexact-1, with other jobs
 running on the machine), within the aim of 40 s for all runs together,

@@ -803,6 +803,131 @@
 
   localparam real ECHO_SSS_THRESHOLD = 2.5;
 
+  // --------------------------------------------------------------------------
+  // A closed group waiting for a busy capture
+  // --------------------------------------------------------------------------
+
+  // PCI 327 of band 3 is added to partition 2, 185 samples after PCI 260,
+  // at SSB_TOLERANCE 255 and a peak window of 120 samples. Its group closes
+  // once the first capture's RSSI is in, about 269 samples after that peak,
+  // and while the capture is still busy, until about 455. Neither group
+  // holds a record, so the later one must wait and be taken when the
+  // capture frees, and not abandon it. The long window lets the second
+  // cell come early, which keeps the round short.
+  localparam int WAITING_BAND   = 2;
+  localparam int WAITING_FROM   = 3;
+  localparam int WAITING_DELAY  = 185;
+  localparam int WAITING_WINDOW = 120;
+
+  round_cell_t waiting_cells [2];
+  entry_t      waiting_entries [2];
+  logic [31:0] waiting_drops;
+
+  task automatic waiting_round();
+    int     p;
+    int     first_capture;
+    group_t first;
+    group_t second;
+    p = WAITING_BAND;
+    band_write(p, SSB_TOLERANCE, 32'd255);
+    band_write(p, PEAK_WINDOW, 32'(WAITING_WINDOW));
+    load_mix("hypotheses", WAITING_FROM, p);
+    round_cells_from_case(8'h01);
+    waiting_cells[0].pci = -1;
+    foreach (round_cells[k])
+      if (round_cells[k].band == p)
+        waiting_cells[0] = round_cells[k];
+    mix_delay[p] = band_half_frame[p] + waiting_cells[0].timing + 16 * WAITING_DELAY - int'(mix_meta[6 + 4 * WAITING_FROM]);
+    waiting_cells[1].pci = -1;
+    for (int c = 0; c < int'(mix_meta[3]); c++)
+      if (int'(mix_meta[20 + 8 * c]) == WAITING_FROM && int'(mix_meta[22 + 8 * c]) == 0)
+        waiting_cells[1] = '{p, int'(mix_meta[21 + 8 * c]), 0, round_index_map[0],
+                             int'(mix_meta[25 + 8 * c]) + mix_delay[p], int'(mix_meta[6 + 4 * WAITING_FROM]), 0};
+    if (waiting_cells[0].pci < 0 || waiting_cells[1].pci < 0)
+      fail($sformatf("bench: no SSB 0 cell on band %0d of the case or band %0d of the mix", p, WAITING_FROM));
+    round_cells.push_back(waiting_cells[1]);
+    reg_read(band_address(p, DROPS), waiting_drops);
+    first_capture = chain_captures[p].size();
+
+    // the lines run on until the first capture has freed, so that the
+    // chain model takes the waiting group within the round
+    play_round(round_start_line(0, round_lead()), round_end_line(0) + 16 * WAITING_DELAY, 40000);
+    mix_enable[p] = 1'b0;
+    mix_delay[p] = 0;
+    band_write(p, SSB_TOLERANCE, 32'd4);
+    band_write(p, PEAK_WINDOW, 32'd64);
+
+    // the model's captures: the second taken as the first frees
+    if (chain_captures[p].size() != first_capture + 2) begin
+      fail($sformatf("bench: partition %0d formed %0d captures in the waiting round, expected 2", p,
+                     chain_captures[p].size() - first_capture));
+    end else begin
+      first = chain_captures[p][first_capture];
+      second = chain_captures[p][first_capture + 1];
+      if (first.abandoned >= 0 || first.members.size() != 1 || second.members.size() != 1 ||
+          first.members[0].nid2 != waiting_cells[0].pci % 3 || second.members[0].nid2 != waiting_cells[1].pci % 3 ||
+          second.taken != member_due(first, 0) + 4)
+        fail($sformatf("bench: partition %0d waiting round: captures of NID2 %0d and %0d, the second taken at %0d, the first free at %0d",
+                       p, first.members[0].nid2, second.members[0].nid2, second.taken, member_due(first, 0) + 4));
+      $display("note [%s] model: partition %0d peaks at %0d and %0d, the second group waits from about %0d to %0d",
+               test_name, p, first.anchor, second.anchor, second.anchor + WAITING_WINDOW, second.taken);
+    end
+
+    // no capture drop on the first capture's account
+    reg_expect(band_address(p, DROPS), waiting_drops, 32'hFFFF_FFFF,
+               $sformatf("partition %0d DROPS after a group waited for the capture", p));
+
+    // the two expected entries, each a single detection
+    for (int w = 0; w < 2; w++) begin
+      waiting_entries[w].pci = -1;
+      foreach (pending_entries[p][k])
+        if (pending_entries[p][k].pci == waiting_cells[w].pci && pending_entries[p][k].ssb == waiting_cells[w].index)
+          waiting_entries[w] = pending_entries[p][k];
+      if (waiting_entries[w].pci < 0 || waiting_entries[w].count != 1)
+        fail($sformatf("bench: partition %0d expects PCI %0d SSB %0d %0d times after the waiting round", p,
+                       waiting_cells[w].pci, waiting_cells[w].index, waiting_entries[w].pci < 0 ? 0 : waiting_entries[w].count));
+    end
+  endtask
+
+  // Both cells of the waiting round reported in the burst, each with a count
+  // of 1 and its own RSRP and RSSI.
+  function automatic void waiting_report_check();
+    int          p;
+    int          found [2];
+    logic [23:0] rssi_seen [2];
+    logic [31:0] head;
+    bit          option;
+    p = WAITING_BAND;
+    for (int w = 0; w < 2; w++) begin
+      found[w] = 0;
+      rssi_seen[w] = '0;
+      for (int k = 0; k + 2 < word_log[p].size(); k++) begin
+        head = word_log[p][k];
+        if (head[31:29] != 3'd1 || int'(head[26:17]) != waiting_cells[w].pci || int'(head[16:14]) != waiting_cells[w].index)
+          continue;
+        found[w]++;
+        rssi_seen[w] = word_log[p][k + 2][23:0];
+        option = 1'b0;
+        for (int o = 0; o < waiting_entries[w].rssi_option_count; o++)
+          if (rssi_seen[w] == waiting_entries[w].rssi_options[o])
+            option = 1'b1;
+        if (head[13:0] != 14'd1 || word_log[p][k + 1][31:29] != 3'd2 || word_log[p][k + 2][31:29] != 3'd3 ||
+            word_log[p][k + 1][23:0] != waiting_entries[w].rsrp_exact || !option)
+          fail($sformatf("partition %0d PCI %0d SSB %0d after the waiting round: count %0d, RSRP %06h, RSSI %06h, model 1, %06h, %06h",
+                         p, waiting_cells[w].pci, waiting_cells[w].index, head[13:0], word_log[p][k + 1][23:0],
+                         rssi_seen[w], waiting_entries[w].rsrp_exact, waiting_entries[w].rssi));
+      end
+      if (found[w] != 1)
+        fail($sformatf("partition %0d PCI %0d SSB %0d reported %0d times after the waiting round, expected once", p,
+                       waiting_cells[w].pci, waiting_cells[w].index, found[w]));
+    end
+    if (found[0] == 1 && found[1] == 1 && rssi_seen[0] == rssi_seen[1])
+      fail($sformatf("partition %0d: PCI %0d and %0d of the waiting round report one RSSI %06h", p,
+                     waiting_cells[0].pci, waiting_cells[1].pci, rssi_seen[0]));
+    $display("summary [%s]: partition %0d reported PCI %0d and %0d, the second from a group that waited for the capture",
+             test_name, p, waiting_cells[0].pci, waiting_cells[1].pci);
+  endfunction
+
   task automatic run_hypotheses();
     int slot_cycles;
     int closes_before [NUM_BANDS];
@@ -834,7 +959,7 @@
       if (cell_band[c] == 1 && cell_ssb[c] == 0)
         echo_split[1] = band_half_frame[1] + cell_timing[c] + 16 * (pss_peak_position(0) + 70);
     band_write(1, SSS_THRESHOLD, {8'h0, pfloat_of_real(ECHO_SSS_THRESHOLD)});
-    play_ssbs(8'h01);
+    waiting_round();
     echo_check(1, ECHO_SSS_THRESHOLD);
     echo_delay[1] = 0;
     echo_gain[1] = 1.0;
@@ -851,6 +976,7 @@
     end
     run_burst();
     drain_reports(2000);
+    waiting_report_check();
 
     // burst power exact at the minimum spacing
     for (int p = 0; p < NUM_BANDS; p++)
