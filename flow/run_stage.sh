@@ -58,7 +58,8 @@ if [ "$stage" = synth ]; then
 else
   inputs+=("$root/flow/$stage.tcl" "$root/flow/setup.tcl" "$root/flow/settings.tcl" "$root/flow/layer_rc.tcl")
   case $stage in
-    cts|route|eco) inputs+=("$root/flow/clock_report.tcl" "$root/flow/reroute.tcl") ;;
+    cts|route)     inputs+=("$root/flow/clock_report.tcl") ;;
+    eco)           inputs+=("$root/flow/clock_report.tcl" "$root/flow/reroute.tcl") ;;
     grt)           inputs+=("$root/flow/rc_estimate.tcl" "$root/flow/rc_estimate_values.tcl") ;;
     hold)          inputs+=("$root/flow/clock_report.tcl" "$root/flow/reroute.tcl" "$root/flow/extract_corners.tcl") ;;
     setup_eco)     inputs+=("$root/flow/setup_round.tcl" "$root/flow/clock_report.tcl" "$root/flow/reroute.tcl" "$root/flow/extract_corners.tcl") ;;
@@ -85,6 +86,13 @@ fi
 # The kit file names the checkout's folder; hash the content without it, so
 # that a build folder serves any checkout of the same commit.
 hash=$(cat "${inputs[@]}" | sed "s|$root|<root>|g" | sha256sum | cut -d' ' -f1)
+# A stage whose result was made from inputs of the same content, before
+# its input list was narrowed, is only marked up to date.
+if [ -n "${RUN_STAGE_MARK_ONLY:-}" ] && [ -e "$out/$output" ]; then
+  echo "$hash" > "$out/$stage.hash"
+  echo "run_stage: $level $stage marked up to date"
+  exit 0
+fi
 if [ -f "$out/$stage.hash" ] && [ "$(cat "$out/$stage.hash")" = "$hash" ] && [ -e "$out/$output" ]; then
   echo "run_stage: $level $stage is up to date"
   exit 0
