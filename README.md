@@ -149,7 +149,12 @@ The RTL is frozen at commit a73b7b0. Two changes were made after it, each with i
 makes the loop slice take the burst power's sign bit as 0, since top-signoff-1's constrained check found the slices'
 close_power[23] fed by a constant partition pin; commit fb7bfaa clock-gates `csm_maf`'s data stages, since sign-off's
 bench check timed the runs at 60 s against 40 s and a profile put 29% of that time in the idle units (maf-gating-1). From here on an RTL change needs a reason from a report, a review or a
-failing test, and coverage (at least 90% of lines and branches) runs in CI.
+failing test, and coverage (at least 90% of lines and branches) runs in CI. Commits 848cd0c, 4d35ada, 23fd8ed, c37765b,
+2bef690 and 0e3d442 mend four defects, each with a test that fails on the RTL of 788e7b7 (rtl-mends-1,
+`runs/rtl_mends_1.rst`): WC fields of the partition registers clear only under the strobes of their own bytes, and the
+two halves of DROPS clear apart; a STATUS clear in the clock of a spacing error keeps that error; timings that collide
+in every burst are captured in turn, longest waiting first, with 6 records; a clamp to a zero limit writes G as all
+24 bits 0.
 
 The outline that places the frozen RTL at 52% is a 1,813.44 x 1,270.08 um core in a 1,833.60 x 1,292.76 um partition.
 With the synthesis of commit 8b7e7f9, placed standard cells after scan insertion plus SRAMs cover 1,188,201 um2 of its
@@ -167,15 +172,29 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make test` | The test command that CI runs: sign-off function checks with coverage and mutants on both levels, the partition flow through global placement with its checks, early sign-off of both levels, the floorplan check and its self-test, the project checks' self-tests, the mutant proofs, lint and the unit benches. It ends with `N passed, N failed`. |
 | `make csm_band-finish` | The partition from RTL to GDS (3,783 s on 8 threads in release-1-0, beside a CI run; the top another 3,242 s from its synthesis, beside the partition's sign-off). |
 | `make liard_csm-finish` | The partition, its abstract, then the top to GDS. |
-| `make -j 2 signoff` | Both levels to GDS, the sign-off command on each level (the partition's beside the top's flow), then `scripts/project_checks.sh`; fails if a project check fails or a level's sign-off exits non-zero (it exited 0 on SIGNOFF OPEN in release-1-0). |
+| `make -j 2 signoff` | Both levels to GDS, the sign-off command on each level (the partition's beside the top's flow), then `scripts/project_checks.sh`, whose steps include the scan flush and the four-state reset simulation of both final netlists; fails if a project check fails or a level's sign-off exits non-zero (it exited 0 on SIGNOFF OPEN in release-1-0). |
 | `make handoff` | The hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and a stand-alone SDC per mode and corner (`scripts/handoff_sdc.tcl`). |
 | `make handoff-check` | The hand-off views read back in OpenROAD, KLayout and OpenSTA, each check first seen to fail on a planted fault (`doc/integration.rst`). |
 | `make bench` | The top-level testbench's runs in Verilator. |
 | `make unit-tests` | The unit benches under `tb/unit/`. |
-| `make gate-sims` | Scan flush and four-state reset simulation of both placed netlists, each first seen to fail on a planted fault. |
+| `make gate-sims` | Scan flush and four-state reset simulation of both final netlists (`build/<level>/final.v`), each first seen to fail on a planted fault. `make signoff` runs the same on sign-off's copies. |
 | `python3 tools/gen_test_signals.py` | Regenerates the test waveforms in `tests/cases/`. |
 
 Stages write checkpoints under `build/<level>/` and rerun only when the content of their inputs changes.
+
+The trial and analysis scripts in the following table are run by hand on a build, and no make target or CI step runs
+them. Each ran at the commit or on the layouts that its record names; none was run on the layouts of relayout-1.
+
+| Script | Record | Ran on |
+|---|---|---|
+| `scripts/gate_lag_trial.tcl` | `runs/clock_flow_1.rst` | top-route-9 and top-route-10 |
+| `scripts/liberty_slew_trial.sh` | `runs/liberty_slew_trial_1.txt` | top-route-12, flow commit e605e2e |
+| `scripts/run_backend_trial.sh` | `runs/band_route_trial.rst` | the partition trial layouts of that record |
+| `scripts/sram_lead.sh` | `runs/sram_lead_2.txt` | band-route-10 and top-route-11, commit a94f386 |
+| `scripts/liberty_revision.tcl` | `runs/liberty_revision.rst` | band-route-3 and band-signoff-5 |
+| `scripts/hierarchy_stat.sh` | `runs/band_size_1.txt`, `runs/top_size_1.txt` | commit ff444ea |
+| `scripts/run_excerpt.sh` | `runs/top_place_6.txt`, `runs/band_place_5.txt` | commit a73b7b0 |
+| `scripts/lef_macro.py` | none | reads one LEF macro's size, pins and obstructions |
 
 ## Repository
 
