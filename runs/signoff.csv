@@ -1,18 +1,18 @@
 name,figure,value
 csm_band,bench_gain_latency,10
 csm_band,bench_slot_cycles,48
-csm_band,cell_area_um2,996773
+csm_band,cell_area_um2,1.00739e+06
 csm_band,core_area_um2,2.30321e+06
 csm_band,die_area_um2,2.3704e+06
 csm_band,excepted_endpoints,0
 csm_band,exceptions,4
-csm_band,hold_slack_ns,0.066593
+csm_band,hold_slack_ns,0.087828
 csm_band,period_ns,8.68
-csm_band,power_mw,56.0261
-csm_band,setup_slack_ns,0.508706
-csm_band,synth_cells,100160
-csm_band,timed_endpoints,32568
-csm_band,wire_length_um,2.71354e+06
+csm_band,power_mw,56.3963
+csm_band,setup_slack_ns,0.188076
+csm_band,synth_cells,101497
+csm_band,timed_endpoints,32878
+csm_band,wire_length_um,2.65262e+06
 liard_csm,bench_gain_latency,10
 liard_csm,bench_slot_cycles,48
 liard_csm,cell_area_um2,738648
