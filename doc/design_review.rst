@@ -69,7 +69,7 @@ The findings of the architecture review are given in the following table.
        are in.
      - core_reset run (strong signal, reset, weak signal, energy and
        detections against the model), four-state reset simulation
-     - passes: core_reset run (energy and detections against the model) and the four-state reset simulation of both placed netlists
+     - passes: core_reset run (energy and detections against the model) and the four-state reset simulation of both final netlists (project-checks-15)
    * - Colliding SSB timings dropped on every burst
      - Two synchronized sites give PSS peaks 2 to 3 samples apart. One
        cell holds the capture, the other is dropped on every burst because
@@ -436,3 +436,26 @@ are given in the following table.
      - workload and registers runs; band-mutants-12 and band-mutants-13
      - run: the mutant is caught by the workload run; the check still
        reads 25 of 30, since the proof of another survivor did not end
+   * - Pre-emption mutant of the new intake out of the bench's reach
+     - Sign-off's mutants check drew sss_detector's priority comparison
+       stuck at 1, so that any closed group abandons a busy capture, and
+       no run had a group wait for a busy capture of equal priority.
+     - low
+     - The hypotheses run's first round on partition 2 mixes in a second
+       cell 185 samples after the first at SSB_TOLERANCE 255 and
+       PEAK_WINDOW 120, so that the second group closes after the first
+       capture's RSSI and waits for it; both cells must be reported and
+       DROPS must not rise.
+     - hypotheses run; band-signoff-13
+     - passes: the mutant fails the hypotheses run (7 errors) and is
+       caught in band-signoff-13, which reads 25 of 30 for the tool row
+   * - Pin swaps left open nets after a setup round
+     - The reroute after a repair took only the nets of added, resized or
+       moved cells, so a net that a pin swap moved between the inputs of
+       an unchanged cell kept its old wire: 76 open nets on band-route-12.
+     - high
+     - ``flow/reroute.tcl`` reroutes every net that gained or lost a pin
+       of a cell that kept its master and place.
+     - lvs and parasitics checks of sign-off; a swapped nand2 on the hold
+       database of band-route-12 (relayout-1)
+     - passes: band-signoff-13 and top-signoff-16 lvs and parasitics

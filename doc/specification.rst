@@ -2335,17 +2335,14 @@ are listed in the following table.
        both resets inactive.
 
 The nine runs simulate about 1,724,000 ``clk_core`` cycles in all, of
-which queue_full takes 701,000. Sign-off's bench check timed them at 39.3 s
-for the partition and 38.6 s for the top (sss-bitexact-1, with other jobs
-running on the machine), within the aim of 40 s for all runs together,
-which gate-level simulation and mutation testing need because they repeat
-the runs many times. The margin is small: a run of the top's check under a
-heavier load took 42.9 s. Before queue_full's second crowd round the runs
-took 36.8 s and 36.4 s. They took 60 s before the data
-stages of ``csm_maf`` were clock-gated (Multiply-Add): the eight units then
-evaluated both stages in every cycle, though they idle for most of them,
-and took 29% of the simulation time. A run's time follows its cycle count,
-and workload's timer pass on partition 1 adds no cycles.
+which queue_full takes 701,000. Sign-off's bench check timed them at 81.7 s
+for the partition and 70.4 s for the top (band-signoff-13 and
+top-signoff-16, the partition's beside a layout run), over the aim of 40 s
+for all runs together, which gate-level simulation and mutation testing
+need because they repeat the runs many times. Clock gating of the data
+stages of ``csm_maf`` (Multiply-Add) keeps the eight units from evaluating
+both stages in every cycle while they idle. A run's time follows its cycle
+count, and workload's timer pass on partition 1 adds no cycles.
 
 queue_full fills the queue with the summaries of 122 bursts, 4 words at
 the end of each window of at least 1,024 strobes, which is 468,480 cycles

@@ -15,16 +15,16 @@ csm_band,timed_endpoints,32878
 csm_band,wire_length_um,2.65262e+06
 liard_csm,bench_gain_latency,10
 liard_csm,bench_slot_cycles,48
-liard_csm,cell_area_um2,738648
+liard_csm,cell_area_um2,740179
 liard_csm,core_area_um2,1.21618e+07
 liard_csm,die_area_um2,1.23644e+07
 liard_csm,excepted_endpoints,4774
 liard_csm,exceptions,18
-liard_csm,hold_slack_ns,0.089564
+liard_csm,hold_slack_ns,0.083564
 liard_csm,max_delays_ns,48.68
 liard_csm,period_ns,8.68
-liard_csm,power_mw,265.295
-liard_csm,setup_slack_ns,0.518164
-liard_csm,synth_cells,46120
+liard_csm,power_mw,266.594
+liard_csm,setup_slack_ns,0.649953
+liard_csm,synth_cells,46222
 liard_csm,timed_endpoints,25940
-liard_csm,wire_length_um,3.00286e+06
+liard_csm,wire_length_um,3.00123e+06
