@@ -1046,6 +1046,95 @@ it differs from the RTL commit.
      - n/a
      - fb7bfaa (release e70b3ca)
      - no
+   * - rtl-mends-1
+     - tests of the four RTL mends on the RTL of 788e7b7: top bench 4 runs fail, regs_tb, loop_tb and sss_tb fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d57b542
+     - no
+   * - band-route-12
+     - partition to GDS in the workspace with the mended RTL; 76 nets left open by the setup rounds' pin swaps (sign-off lvs and parasitics failed, run stopped)
+     - -0.225
+     - n/a
+     - +0.062
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - d57b542
+     - no
+   * - band-route-13
+     - partition again from its eco stage with the reroute of swapped pins (relayout-1)
+     - -0.225
+     - n/a
+     - +0.062
+     - 0
+     - 0
+     - 54.36% (band-signoff-13)
+     - 64,846
+     - d57b542 (flow 3e9d38d)
+     - no
+   * - top-route-13
+     - top to GDS on band-route-13 (relayout-1)
+     - +0.211
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 85.11% (top-signoff-16)
+     - 49,513
+     - d57b542 (flow 3e9d38d)
+     - no
+   * - band-signoff-13
+     - sign-off on band-route-13, OPEN on mutants (tool row, 25 of 30; the pre-emption mutant caught)
+     - +0.188
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - see project-checks-15
+     - 49,214 logic cells
+     - d57b542 (flow 3e9d38d)
+     - no
+   * - top-signoff-16
+     - sign-off on top-route-13, OPEN on levels alone
+     - +0.650
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - see project-checks-15
+     - 36,983 logic cells
+     - d57b542 (flow 3e9d38d)
+     - no
+   * - project-checks-15
+     - project checks on relayout-1, with the scan flush and reset simulation of both final netlists: PC_RUNS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d57b542 (flow 3e9d38d)
+     - no
+   * - handoff-check-4
+     - hand-off views of relayout-1 read back: LEF, GDS, SDC pass; top Liberty 409 and 31 faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d57b542 (flow 3e9d38d)
+     - no
+
 
 Records
 =======
@@ -1147,9 +1236,15 @@ Each run that decided something has a short record, listed below.
    * - `release_1_0.rst <release_1_0.rst>`_
      - Release 1.0 from a clean checkout: both sign-off verdicts, the
        project checks, the hand-off read-back and run times
+   * - `rtl_mends_1.rst <rtl_mends_1.rst>`_
+     - The four RTL mends, each test failing on the RTL of 788e7b7
+   * - `relayout_1.rst <relayout_1.rst>`_
+     - Both levels laid out again with the mended RTL, the pin-swap opens
+       and their mend
 
-The sign-off logs of the last runs, those of release 1.0, are excerpted
-in ``band_signoff_12.txt`` and ``top_signoff_15.txt`` (earlier
+The sign-off logs of the last runs, those of relayout-1, are excerpted
+in ``band_signoff_13.txt`` and ``top_signoff_16.txt`` (earlier
+``band_signoff_12.txt`` and ``top_signoff_15.txt`` of release 1.0,
 ``band_signoff_11.txt``, ``top_signoff_14.txt``, ``band_signoff_10.txt``,
 ``top_signoff_13.txt``, ``band_signoff_9.txt``,
 ``top_signoff_12.txt``, ``band_signoff_8.txt``,
@@ -1159,11 +1254,12 @@ in ``band_signoff_12.txt`` and ``top_signoff_15.txt`` (earlier
 ``band_signoff_6.txt``, ``top_signoff_6.txt``, ``band_signoff_5.txt``,
 ``top_signoff_5.txt``, ``band_signoff_4.txt``, ``band_signoff_2.txt`` and
 ``top_signoff_1.txt``), and flat timing across the levels in
-``flat_timing_10.txt`` (earlier ``flat_timing_9.txt`` to
+``flat_timing_11.txt`` (earlier ``flat_timing_10.txt`` to
 ``flat_timing_1.txt``); the project checks on the last runs are in
-``project_checks_14.txt`` (earlier ``project_checks_13.txt`` to
+``project_checks_15.txt`` (earlier ``project_checks_14.txt`` to
 ``project_checks_9.txt``); the mutants of the current RTL and bench are
-in ``band_mutants_12.txt`` and ``band_mutants_13.txt`` (workload's timer
+in ``band_signoff_13.txt`` and ``top_signoff_16.txt``, those of release
+1.0's RTL in ``band_mutants_12.txt`` and ``band_mutants_13.txt`` (workload's timer
 pass), earlier ``band_signoff_11.txt``, ``top_signoff_14.txt`` and, for the
 bit-exact SSS bench, band-mutants-11 (figures in ``runs/clock_flow_1.rst``),
 and before them ``band_mutants_10.txt`` and ``top_mutants_1.txt`` (earlier
@@ -1171,15 +1267,15 @@ and before them ``band_mutants_10.txt`` and ``top_mutants_1.txt`` (earlier
 are in ``band_size_1.txt`` and ``top_size_1.txt``; the SRAM lead windows are in
 ``sram_lead_2.txt`` (earlier ``sram_lead_1.txt``); the guide RC estimate on the
 rebuilt layouts is in ``rc_estimate_2.txt``; the hand-off read-back of the rebuilt
-layouts is in ``handoff_check_3.txt`` (earlier ``handoff_check_2.txt``),
+layouts is in ``handoff_check_4.txt`` (earlier ``handoff_check_3.txt`` and ``handoff_check_2.txt``),
 the top's electrical check on the workspace build in ``top_electrical_1.txt``
 and the top view's port-slew trial in ``liberty_slew_trial_1.txt``; placement excerpts are in ``band_place_5.txt``
 and ``top_place_6.txt`` (written by ``scripts/run_excerpt.sh``), earlier
 ones in ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made
 with ``--record`` write their figures to ``signoff.csv``, one row per
 level and figure, so that it holds the last recorded run of each level
-(now band-signoff-12 and top-signoff-15). The pictures of the finished layouts are ``csm_band_final.png``
-(band-route-11) and ``liard_csm_final.png`` (top-route-12), and of the
+(now band-signoff-13 and top-signoff-16). The pictures of the finished layouts are ``csm_band_final.png``
+(band-route-13) and ``liard_csm_final.png`` (top-route-13), and of the
 placements ``csm_band_placed.png`` (band-route-5) and
 ``liard_csm_placed.png`` (top-route-5). In the pictures, registers are red, loop-slice
 registers purple, buffers and inverters orange, other logic grey, SRAMs
