@@ -496,6 +496,11 @@ its figure.
        mostly output hold (liberty-slew-trial-1). Time the top flat, with
        its netlist and SPEF, until this is closed. The partition's views
        meet the bound.
+   * - Flat timing with the installed kit's Liberty
+     - Setup misses by 0.225 ns at the slow corner inside the partition
+       (history_ctrl's energy sum, flat-timing-11), where sign-off's
+       Liberty revision gives +0.188 ns. A chip timed with the newer cell
+       Liberty sees this path fail until the partition is laid out again.
    * - Pre-route RC against extraction
      - Not met at either level. It concerns the next block's flow, not
        the views, which come from extraction.
