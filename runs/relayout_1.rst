@@ -84,7 +84,12 @@ Sign-off verdicts (``runs/band_signoff_13.txt``, ``runs/top_signoff_16.txt``)::
 
 Project checks (``runs/project_checks_15.txt``)::
 
-    PC_SUMMARY
+    12 passed, 3 failed: flat_timing rc_correlation_csm_band rc_correlation_liard_csm
+    func   slow     -0.225     -1.378     0.224      0.000     1.376     0.251      0
+    scan_flush: self-test PASS, liard_csm: chain 16 cut and chain 17 held were both found
+    scan_flush: PASS, liard_csm
+    reset_sim: self-test PASS, liard_csm: gain0_valid found unknown
+    reset_sim: PASS, liard_csm
 
 Hand-off read-back (``runs/handoff_check_4.txt``)::
 
@@ -114,7 +119,7 @@ table.
      - +0.650, +0.084
    * - Flat setup, hold (ns)
      - +0.111, +0.054
-     - FLAT_PAIR
+     - -0.225, +0.048
    * - Placed cells, partition and top
      - 64,162 and 49,370
      - 64,846 and 49,513
@@ -138,7 +143,7 @@ table.
      - 81.7 and 70.4
    * - Project checks passed
      - 9 of 11
-     - PC_COUNT
+     - 12 of 15
    * - Top Liberty faults, slow and fast
      - 449 and 138
      - 409 and 31
@@ -149,8 +154,8 @@ Failed or Unchecked
 
 Neither level is signed off: the partition's mutants check is a tool row
 (sign-off's proof of input_power's square_tag[0] did not end under its CPU
-limit), and the top's levels check follows it. PC_FAILED The top's Liberty
+limit), and the top's levels check follows it. Flat timing with the installed kit's newer cell Liberty misses setup by 0.225 ns inside the partition (history_ctrl's energy sum; the check prints only crossing paths, so the path is named from the partition's own setup rounds, which end at the same figure), and the RC correlation misses at both levels (R 16.8% and 10.4%, C 42.1% and 37.2% within 10%). The top's Liberty
 views miss their 0.030 ns bound, as before. The bench time is over its
 40 s aim, and both sign-off runs timed it beside other jobs. The run was
 made in the workspace, not a fresh clone; CI ran on fresh clones of
-commits d57b542 and f24a06c. ``signoff run --release`` was not run.
+commits d57b542 (18 of 18 in 1,510 s) and f24a06c (18 of 18 in 1,398 s). ``signoff run --release`` was not run.

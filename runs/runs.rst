@@ -1113,7 +1113,7 @@ it differs from the RTL commit.
      - d57b542 (flow 3e9d38d)
      - no
    * - project-checks-15
-     - project checks on relayout-1, with the scan flush and reset simulation of both final netlists: PC_RUNS
+     - project checks on relayout-1, with the scan flush and reset simulation of both final netlists: 12 of 15; flat_timing (setup -0.225 ns at slow) and rc_correlation at both levels fail
      - n/a
      - n/a
      - n/a

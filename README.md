@@ -42,10 +42,10 @@ propagated clocks. Bench figures are from the workload run of `liard_csm_tb`. No
 | Layers | Metal1 to TopMetal2, TopMetal2 power only | signals end at TopMetal1 | band-signoff-13 routing |
 | Cells | planned size by unit in the specification; limits 36,000 (partition) and 74,000 (top) | 64,846 placed per partition (49,214 logic cells; 54,455 in a synthesis of commit ff444ea with the hierarchy kept); 49,513 at the top (36,983 logic cells; 39,733 with the hierarchy kept at ff444ea); sign-off's size check passes at both levels | band-signoff-13, top-signoff-16, `runs/band_size_1.txt`, `runs/top_size_1.txt` |
 | Static IR drop | 3% per rail (1.5% per level) | partition 0.090%, top 0.110% | band-signoff-13, top-signoff-16 |
-| Grid current density | within the technology LEF's DC limits | CD_TEXT | `scripts/current_density.py` on band-signoff-13, top-signoff-16 |
-| Pre-route RC against extraction | within 10% on 90% of nets over 100 um | not met after three attempts. The guide estimate that the grt stage times with puts R within 10% on 76.7% and C on 60.9% of the partition's 7,100 nets, R on 76.3% and C on 51.0% of the top's 7,464 (rc-estimate-2; fitted on band-route-9 only). The placement estimate with fitted layer RC, which the project check judges, R 16.3% and 11.3%, C 44.9% and 37.4% (project-checks-14) | `scripts/rc_correlation.sh --guides` (`runs/rc_estimate_2.txt`) and `scripts/rc_correlation.sh` on band-signoff-12, top-signoff-15 |
-| WNS drift to sign-off | within each stage's margin | DRIFT_TEXT | `scripts/wns_drift.py` on band-route-13, top-route-13 |
-| Antennas across partition edges | kit's antenna rules | ANT_TEXT | `scripts/strict_antenna.sh` on top-signoff-16's GDS |
+| Grid current density | within the technology LEF's DC limits | partition worst 0.156 of the limit, top 0.233 (both Metal1) | `scripts/current_density.py` on band-signoff-13, top-signoff-16 |
+| Pre-route RC against extraction | within 10% on 90% of nets over 100 um | not met after three attempts. The guide estimate that the grt stage times with puts R within 10% on 76.7% and C on 60.9% of the partition's 7,100 nets, R on 76.3% and C on 51.0% of the top's 7,464 (rc-estimate-2; fitted on band-route-9 only). The placement estimate with fitted layer RC, which the project check judges, R 16.8% and 10.4%, C 42.1% and 37.2% (project-checks-15) | `scripts/rc_correlation.sh --guides` (`runs/rc_estimate_2.txt`) and `scripts/rc_correlation.sh` on band-signoff-13, top-signoff-16 |
+| WNS drift to sign-off | within each stage's margin | passes at both levels: every judged stage within its margin or pessimistic (global route after repair +0.024 and +0.311 ns against sign-off's +0.188 and +0.650 ns) | `scripts/wns_drift.py` on band-route-13, top-route-13 |
+| Antennas across partition edges | kit's antenna rules | top: 8 markers with the stricter deck, none over a ratio of 220 (the check's bar); passes | `scripts/strict_antenna.sh` on top-signoff-16's GDS |
 | Power | | partition 56.40 mW, top 266.59 mW on the workload | band-signoff-13, top-signoff-16 |
 | Coverage | at least 90% of lines and branches | partition bench 98.18% of lines, 96.37% of branches; top 98.23% and 96.77% | band-signoff-13, top-signoff-16 |
 | Bench time | nine runs under 40 s together | 81.7 s (partition, beside the top's layout run) and 70.4 s (top) as sign-off timed them; not met | sign-off's bench check, band-signoff-13, top-signoff-16 |
@@ -73,14 +73,15 @@ Both levels were laid out again from synthesis in the workspace, with an empty b
 `make -j 2 THREADS=8 signoff`, then `make THREADS=4 handoff` and `make THREADS=4 handoff-check`. A first partition
 layout (band-route-12) left 76 nets open after its setup rounds' pin swaps; the reroute now takes every net that a
 repair moves between pins, and the partition was run again from its eco stage at commit 3e9d38d
-(`runs/relayout_1.rst`). The results are given in the following table.
+(`runs/relayout_1.rst`). `make signoff` took about 3.4 hours from the partition's eco stage and exited 1 on the
+project checks; both sign-off runs exited 0. The results are given in the following table.
 
 | Item | Result |
 |---|---|
 | Partition sign-off, band-signoff-13 | SIGNOFF OPEN: 28 passed; open: mutants (25 of 30, tool row) |
 | Top sign-off, top-signoff-16 | SIGNOFF OPEN: 29 passed; open: levels |
 | `signoff run --release` | not run, since neither level gives SIGNOFF PASS |
-| Project checks, project-checks-15 | PC_TEXT |
+| Project checks, project-checks-15 | 12 of 15; flat_timing fails (setup -0.225 ns at slow) and rc_correlation at both levels; the scan flush and reset simulation of both final netlists pass after their self-tests |
 | Flat timing across the levels | setup -0.225 ns at slow (fails), hold +0.048 ns at fast, with the installed kit's newer cell Liberty |
 | `make handoff-check`, handoff-check-4 | self-test catches every planted fault; LEF, GDS and SDC pass at both levels and the partition's Liberty views within 0.030 ns; the top's Liberty views fail (409 port checks at slow, 31 at fast) |
 | CI at commit d57b542 | `.ci/run` with an empty HOME in a fresh clone: 18 of 18 steps in 1,510 s |
@@ -133,7 +134,8 @@ relayout-1.
 - Flow timing against sign-off: sign-off times cells with the flow platform's Liberty revision 0.1.3, the flow and the
   project's scripts with the installed kit's revision 0.1.4, whose cells are 1 to 3% slower
   (`runs/liberty_revision.rst`), so sign-off reads every slack at least as large as the flow does.
-- The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault; WNS drift passes at both levels.
+- The project checks of `doc/project_checks.rst`, each seen to fail on a planted fault; WNS drift, current density,
+  strict antennas, channels, clock interfaces, mutant proofs and the gate-level simulations pass (project-checks-15).
 - The hand-off views of both levels and the integration notes (`doc/integration.rst`), with their tables generated from
   the release build by `scripts/integration_tables.py`.
 
@@ -152,8 +154,8 @@ Each item stands with its figure in `signoff/pending` where the sign-off command
   top's layout run, over the 40 s aim; no run was timed on an idle machine. The runs simulate about 1,724,000 cycles.
 - Pre-route RC against extraction (`scripts/rc_correlation.sh`) fails at both levels after three attempts, each with
   its best share of nets within 10% (partition, then top):
-  - the placement estimate with layer RC fitted on the partition (`runs/layer_rc_fit.rst`): R 16.3% and 11.3%, C 44.9%
-    and 37.4% (project-checks-14). It follows a Steiner tree, while the routed net detours and changes layers.
+  - the placement estimate with layer RC fitted on the partition (`runs/layer_rc_fit.rst`): R 16.8% and 10.4%, C 42.1%
+    and 37.2% (project-checks-15). It follows a Steiner tree, while the routed net detours and changes layers.
   - the global route's estimate (`runs/rc_bound_1.rst`): R 20.0% and 23.9%, C 39.9% and 36.4%. It misses the vias that
     detailed routing adds, and it has one capacitance per um for each layer, while extracted C follows each wire's
     neighbours.
