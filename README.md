@@ -74,7 +74,9 @@ Both levels were laid out again from synthesis in the workspace, with an empty b
 layout (band-route-12) left 76 nets open after its setup rounds' pin swaps; the reroute now takes every net that a
 repair moves between pins, and the partition was run again from its eco stage at commit 3e9d38d
 (`runs/relayout_1.rst`). `make signoff` took about 3.4 hours from the partition's eco stage and exited 1 on the
-project checks; both sign-off runs exited 0. The results are given in the following table.
+project checks; both sign-off runs exited 0. Commits after 3e9d38d change only documents, run records, layout pictures,
+the pending list's text and the default run names of `scripts/integration_tables.py`. The results are given in the
+following table.
 
 | Item | Result |
 |---|---|
@@ -84,7 +86,7 @@ project checks; both sign-off runs exited 0. The results are given in the follow
 | Project checks, project-checks-15 | 12 of 15; flat_timing fails (setup -0.225 ns at slow) and rc_correlation at both levels; the scan flush and reset simulation of both final netlists pass after their self-tests |
 | Flat timing across the levels | setup -0.225 ns at slow (fails), hold +0.048 ns at fast, with the installed kit's newer cell Liberty |
 | `make handoff-check`, handoff-check-4 | self-test catches every planted fault; LEF, GDS and SDC pass at both levels and the partition's Liberty views within 0.030 ns; the top's Liberty views fail (409 port checks at slow, 31 at fast) |
-| CI at commit d57b542 | `.ci/run` with an empty HOME in a fresh clone: 18 of 18 steps in 1,510 s |
+| CI | `.ci/run` with an empty HOME in a fresh clone: 18 of 18 steps at commit d57b542 (1,510 s) and at commit f24a06c, whose flow, RTL and bench are those of relayout-1 (1,398 s) |
 
 ### Release 1.0
 
@@ -123,8 +125,8 @@ relayout-1.
   view per corner written in its own session, clock latency). Both levels run the same stages (clock-flow-1). The hold
   stage and each setup round repair capacitance and slew on their own extracted wires, which cleared the top's one
   electrical pin of top-signoff-14 (top-electrical-1, top-signoff-15).
-- Both levels were built and signed off from a clean checkout (release-1-0), and again in the workspace from an empty
-  build folder with the mended RTL (relayout-1).
+- Both levels were built and run through sign-off from a clean checkout (release-1-0), and again in the workspace from
+  an empty build folder with the mended RTL (relayout-1).
 - The four RTL defects of rtl-mends-1 are mended, each test failing on the RTL of 788e7b7 and passing now. Up to six
   timings that collide in every burst are captured in turn (collisions run, SSS unit bench).
 - Scan flush and four-state reset simulation of both final netlists, run by `make signoff` after their self-tests
