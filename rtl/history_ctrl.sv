@@ -491,13 +491,25 @@ module history_ctrl (
     end
   end
 
+  // The sum is split at bit 16 and both upper sums are formed beside the
+  // lower one, since the delta register is clocked late behind its gate.
+  logic [16:0] energy_low_sum;
+  logic [14:0] energy_high_sum;
+  logic [14:0] energy_high_carry;
+  logic [14:0] delta_high;
+
+  assign delta_high        = {{6{energy_delta[24]}}, energy_delta[24:16]};
+  assign energy_low_sum    = {1'b0, energy[15:0]} + {1'b0, energy_delta[15:0]};
+  assign energy_high_sum   = energy[30:16] + delta_high;
+  assign energy_high_carry = energy[30:16] + delta_high + 15'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       energy <= '0;
     end else if (enable_start) begin
       energy <= '0;
     end else if (delta_done) begin
-      energy <= energy + {{6{energy_delta[24]}}, energy_delta};
+      energy <= {energy_low_sum[16] ? energy_high_carry : energy_high_sum, energy_low_sum[15:0]};
     end
   end
 

@@ -81,8 +81,10 @@ module sss_detector
   logic        group_closed;
   logic        group_take;
   logic        group_late;
-  logic [2:0]  group_priority;
-  logic [2:0]  busy_priority;
+  logic [16:0] group_priority;
+  logic [16:0] busy_priority;
+  logic        group_same_index;
+  logic        capture_done;
   logic [2:0]  abandon_count;
   logic [2:0]  group_hyp;
   logic [15:0] group_sss_start;
@@ -107,9 +109,11 @@ module sss_detector
     .peak_ssb_hit      (peak_ssb_hit),
     .accept            (accept),
     .capture_priority  (busy_priority),
+    .capture_done      (capture_done),
     .group_ready       (group_ready),
     .group_closed      (group_closed),
     .group_priority    (group_priority),
+    .group_same_index  (group_same_index),
     .group_take        (group_take),
     .group_late        (group_late),
     .abandon_count     (abandon_count),
@@ -202,7 +206,7 @@ module sss_detector
   logic        preempt;
   logic        abandon;
   logic [2:0]  remaining;
-  logic [2:0]  capture_priority;
+  logic [16:0] capture_priority;
   logic [2:0]  capture_hyp;
   logic [2:0]  member_count;
   logic [1:0]  member_nid2 [MEMBERS];
@@ -251,16 +255,20 @@ module sss_detector
     endcase
   end
 
-  // A closed group abandons a capture of lower priority. A member's last
-  // result clock is let through, so no cell of the abandoned group follows
-  // the abandon.
-  assign preempt = group_ready && !group_take && (group_priority > capture_priority) && !group_late
+  // A closed group abandons a capture of lower priority at its SSB index. A
+  // member's last result clock is let through, so no cell of the abandoned
+  // group follows the abandon.
+  assign preempt = group_ready && !group_take && group_same_index && (group_priority > capture_priority)
+                && !group_late
                 && (state != STATE_IDLE) && (remaining != 3'd0)
                 && !((state == STATE_RESULT) && (result_cycle == 4'd9));
   assign take    = group_ready && !group_take && ((state == STATE_IDLE) || preempt);
 
   // a free capture has priority 0 for the intake
-  assign busy_priority = (state == STATE_IDLE) ? 3'd0 : capture_priority;
+  assign busy_priority = (state == STATE_IDLE) ? 17'd0 : capture_priority;
+
+  // the last member resolved, with no abandon possible in that clock
+  assign capture_done  = (state == STATE_MEMBER) && (member == member_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -411,7 +419,7 @@ module sss_detector
     if (!rst_n) begin
       sss_start         <= 16'd0;
       copy_start_sample <= 8'd0;
-      capture_priority  <= 3'd0;
+      capture_priority  <= 17'd0;
     end else if (take) begin
       sss_start         <= group_sss_start;
       capture_priority  <= group_priority;

@@ -9,20 +9,19 @@
 // place is free. Members are kept in descending order of PSS metric, a
 // joining member going behind every member of equal metric.
 //
-// There are 6 records, each with a timing, a hypothesis and a miss count
-// from 1 to 7. A detection matches a record when it has the record's
-// hypothesis and a timing within 4 samples, and its count is the largest
-// count it matches (0 for none). A group's priority is the largest count
-// that its members used up. A detection whose count exceeds the gathering
-// group's priority replaces the group, and the replaced group's anchor
-// timing is recorded with its priority + 1. It also opens a group while the
-// capture is held by a group of lower priority, which the capture then
-// abandons and records in the same way. Equal priorities never pre-empt. A
-// dropped detection renews the records it matches with its count + 1, or
-// writes a record of count 1. A new record takes the first free place, or
-// the places in turn when every place is taken. The group closes with the
-// window's last detection and waits until the capture takes it, so every
-// detection that arrives in that time is dropped.
+// Each SSB index keeps the timing and hypothesis of the last group whose
+// capture ran to its end there. A detection's turn at its index is that
+// timing and hypothesis less its own, as one 17-bit number modulo 2^17
+// with the hypothesis in the low bits, so the timing next after the served
+// one has the largest turn. A detection within 4 samples of the served
+// timing with its hypothesis, or at an index with none served, has turn 0.
+// A group's priority is the largest turn of its members. A detection whose
+// turn exceeds the gathering group's priority at the group's SSB index
+// replaces the group. It also opens a group while the capture is held by a
+// group of lower priority at its index, which the capture then abandons.
+// Equal priorities never pre-empt. The group closes with the window's last
+// detection and waits until the capture takes it, so every detection that
+// arrives in that time is dropped.
 
 module sss_intake
   import csm_pkg::*;
@@ -44,10 +43,12 @@ module sss_intake
   input  logic        peak_ssb_hit,
 
   input  logic        accept,
-  input  logic [2:0]  capture_priority,
+  input  logic [16:0] capture_priority,
+  input  logic        capture_done,
   output logic        group_ready,
   output logic        group_closed,
-  output logic [2:0]  group_priority,
+  output logic [16:0] group_priority,
+  output logic        group_same_index,
   input  logic        group_take,
   input  logic        group_late,
   input  logic [2:0]  abandon_count,
@@ -67,8 +68,8 @@ module sss_intake
   output logic        recorded_valid
 );
 
-  localparam int MEMBERS = 2 * NUM_NID2;
-  localparam int RECORDS = MEMBERS;
+  localparam int MEMBERS     = 2 * NUM_NID2;
+  localparam int SSB_INDICES = 8;
 
   // SSS useful part after the PSS peak
   localparam int SSS_OFFSET = 147;
@@ -146,6 +147,7 @@ module sss_intake
   // against the detection now deciding, which becomes the anchor if it opens
   // a group.
   logic [15:0] anchor_index;
+  logic [13:0] anchor_timer;
   logic        anchor_moved;
   logic [15:0] anchor_distance;
   logic [15:0] previous_distance;
@@ -163,58 +165,39 @@ module sss_intake
   end
 
   // --------------------------------------------------------------------------
-  // Recorded timings
+  // Served timings and turns
   // --------------------------------------------------------------------------
 
-  // The match of a detection against the records, and its count, are formed
-  // while it waits in the lookup register. A record written or consumed by
-  // the detection now deciding is forwarded, so the registered match sees
-  // the records as they stand when the detection decides.
-  logic [13:0]        record_timer [RECORDS];
-  logic [2:0]         record_hyp [RECORDS];
-  logic [2:0]         record_count [RECORDS];
-  logic [RECORDS-1:0] record_valid;
-  logic [RECORDS-1:0] record_match;
-  logic [2:0]         match_count;
-  logic               recorded_hit;
-  logic [RECORDS-1:0] stored_match;
-  logic               incoming_record_match;
-  logic               anchor_record_match;
-  logic [RECORDS-1:0] record_match_next;
-  logic [2:0]         match_count_next;
-  logic [13:0]        anchor_timer;
-  logic [13:0]        abandon_timer;
-  logic [2:0]         abandon_ssb;
-  logic [2:0]         abandon_hyp;
-  logic [2:0]         abandon_priority;
+  // The turn of a detection is formed while it waits in the lookup
+  // register, from the served timing of its SSB index.
+  logic [13:0]            served_timer [SSB_INDICES];
+  logic [2:0]             served_hyp [SSB_INDICES];
+  logic [SSB_INDICES-1:0] served_valid;
+  logic [13:0]            lookup_served_timer;
+  logic [2:0]             lookup_served_hyp;
+  logic                   lookup_served_valid;
+  logic [13:0]            served_distance;
+  logic                   served_near;
+  logic [16:0]            turn_next;
+  logic [16:0]            turn;
 
-  for (genvar record = 0; record < RECORDS; record++) begin : g_match
-    logic [13:0] distance;
-    assign distance             = peak_timer - record_timer[record];
-    assign stored_match[record] = record_valid[record]
-                                && (lookup_hyp == record_hyp[record])
-                                && ((distance <= 14'd4) || (distance >= 14'h3FFC));
+  assign lookup_served_timer = served_timer[peak_ssb_index];
+  assign lookup_served_hyp   = served_hyp[peak_ssb_index];
+  assign lookup_served_valid = served_valid[peak_ssb_index];
+  assign served_distance     = peak_timer - lookup_served_timer;
+  assign served_near         = (lookup_hyp == lookup_served_hyp)
+                             && ((served_distance <= 14'd4) || (served_distance >= 14'h3FFC));
+  assign turn_next           = (lookup_served_valid && !served_near)
+                             ? {lookup_served_timer, lookup_served_hyp} - {peak_timer, lookup_hyp}
+                             : 17'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= 17'd0;
+    end else if (lookup_valid) begin
+      turn <= turn_next;
+    end
   end
-
-  logic [13:0] incoming_timer_distance;
-  logic [13:0] anchor_timer_distance;
-  logic [13:0] abandon_timer_distance;
-  logic        abandon_record_match;
-
-  assign incoming_timer_distance = peak_timer - incoming_timer;
-  assign anchor_timer_distance   = peak_timer - anchor_timer;
-  assign abandon_timer_distance  = peak_timer - abandon_timer;
-  assign abandon_record_match    = (lookup_hyp == abandon_hyp)
-                                 && ((abandon_timer_distance <= 14'd4)
-                                  || (abandon_timer_distance >= 14'h3FFC));
-  assign incoming_record_match   = (lookup_hyp == incoming_hyp)
-                                 && ((incoming_timer_distance <= 14'd4)
-                                  || (incoming_timer_distance >= 14'h3FFC));
-  assign anchor_record_match     = (lookup_hyp == group_hyp)
-                                 && ((anchor_timer_distance <= 14'd4)
-                                  || (anchor_timer_distance >= 14'h3FFC));
-
-  assign recorded_hit = |record_match;
 
   // --------------------------------------------------------------------------
   // Group decision
@@ -240,6 +223,7 @@ module sss_intake
   logic               opens;
   logic               replaces;
   logic               drops;
+  logic               incoming_capture_index;
 
   assign offset      = anchor_moved ? previous_offset : anchor_offset;
   assign span_low    = (offset < offset_low) ? offset : offset_low;
@@ -298,13 +282,13 @@ module sss_intake
     if (incoming_valid && incoming_hit) begin
       case (state)
         STATE_IDLE: begin
-          opens = accept | (match_count > capture_priority);
+          opens = accept | (incoming_capture_index && (turn > capture_priority));
           drops = ~opens;
         end
         STATE_GATHER: begin
           if (fits && (member_count != 3'(MEMBERS))) begin
             joins = 1'b1;
-          end else if (match_count > group_priority) begin
+          end else if ((incoming_ssb == anchor_ssb) && (turn > group_priority)) begin
             replaces = 1'b1;
           end else begin
             drops = 1'b1;
@@ -319,19 +303,19 @@ module sss_intake
     if (!rst_n) begin
       state          <= STATE_IDLE;
       member_count   <= 3'd0;
-      group_priority <= 3'd0;
+      group_priority <= 17'd0;
     end else if (clear) begin
       state          <= STATE_IDLE;
       member_count   <= 3'd0;
-      group_priority <= 3'd0;
+      group_priority <= 17'd0;
     end else begin
       if (opens || replaces) begin
         member_count   <= 3'd1;
-        group_priority <= match_count;
+        group_priority <= turn;
       end else if (joins) begin
         member_count   <= member_count + 3'd1;
-        if (match_count > group_priority) begin
-          group_priority <= match_count;
+        if (turn > group_priority) begin
+          group_priority <= turn;
         end
       end
 
@@ -454,18 +438,14 @@ module sss_intake
   end
 
   // --------------------------------------------------------------------------
-  // Drops and records
+  // Drops, recorded timing and served timings
   // --------------------------------------------------------------------------
 
-  logic [2:0]         dropped;
-  logic               record_write;
-  logic [13:0]        record_write_timer;
-  logic [2:0]         record_write_hyp;
-  logic [2:0]         record_write_ssb;
-  logic [2:0]         missed_priority;
-  logic [2:0]         record_write_count;
-  logic [2:0]         record_pointer;
-  logic [RECORDS-1:0] record_slot;
+  logic [2:0]  dropped;
+  logic        record_write;
+  logic [13:0] record_write_timer;
+  logic [2:0]  record_write_hyp;
+  logic [2:0]  record_write_ssb;
 
   // A group taken too late for its copy is dropped without a record. The
   // capture counts the members of a group it abandons.
@@ -489,24 +469,28 @@ module sss_intake
   logic [13:0] held_timer;
   logic [2:0]  held_ssb;
   logic [2:0]  held_hyp;
-  logic [2:0]  held_priority;
+  logic [13:0] abandon_timer;
+  logic [2:0]  abandon_ssb;
+  logic [2:0]  abandon_hyp;
   logic        abandon_pending;
   logic        abandon_write;
 
   always_ff @(posedge clk) begin
     if (group_take) begin
-      held_timer    <= anchor_timer;
-      held_ssb      <= anchor_ssb;
-      held_hyp      <= group_hyp;
-      held_priority <= group_priority;
+      held_timer <= anchor_timer;
+      held_ssb   <= anchor_ssb;
+      held_hyp   <= group_hyp;
     end
     if (group_take && (abandon_count != 3'd0)) begin
-      abandon_timer    <= held_timer;
-      abandon_ssb      <= held_ssb;
-      abandon_hyp      <= held_hyp;
-      abandon_priority <= held_priority;
+      abandon_timer <= held_timer;
+      abandon_ssb   <= held_ssb;
+      abandon_hyp   <= held_hyp;
     end
   end
+
+  // pre-emption only at the capture's own index
+  assign incoming_capture_index = incoming_ssb == held_ssb;
+  assign group_same_index       = anchor_ssb == held_ssb;
 
   assign abandon_write = abandon_pending && !drops && !replaces;
 
@@ -529,172 +513,48 @@ module sss_intake
       record_write_timer = anchor_timer;
       record_write_ssb   = anchor_ssb;
       record_write_hyp   = group_hyp;
-      missed_priority    = group_priority;
     end else if (abandon_write) begin
       record_write_timer = abandon_timer;
       record_write_ssb   = abandon_ssb;
       record_write_hyp   = abandon_hyp;
-      missed_priority    = abandon_priority;
     end else begin
       record_write_timer = incoming_timer;
       record_write_ssb   = incoming_ssb;
       record_write_hyp   = incoming_hyp;
-      missed_priority    = match_count;
-    end
-  end
-
-  // miss count, saturating at 7
-  assign record_write_count = (missed_priority == 3'd7) ? 3'd7 : missed_priority + 3'd1;
-
-  // The first free place is found both for the records as they stand and
-  // for the records less those matched, which a detection that opens, joins
-  // or replaces uses up in the clock of the write.
-  logic               consumes;
-  logic [RECORDS-1:0] free_kept;
-  logic [RECORDS-1:0] free_used;
-  logic [RECORDS-1:0] first_free_kept;
-  logic [RECORDS-1:0] first_free_used;
-  logic [RECORDS-1:0] first_free;
-  logic               any_free;
-
-  assign consumes  = opens || joins || replaces;
-  assign free_kept = ~record_valid;
-  assign free_used = ~record_valid | record_match;
-
-  always_comb begin
-    first_free_kept = '0;
-    first_free_used = '0;
-    for (int record = RECORDS - 1; record >= 0; record--) begin
-      if (free_kept[record]) begin
-        first_free_kept = '0;
-        first_free_kept[record] = 1'b1;
-      end
-      if (free_used[record]) begin
-        first_free_used = '0;
-        first_free_used[record] = 1'b1;
-      end
-    end
-  end
-
-  assign first_free = consumes ? first_free_used : first_free_kept;
-  assign any_free   = consumes ? (|free_used) : (|free_kept);
-
-  // a drop that matches a record renews it
-  always_comb begin
-    record_slot = '0;
-    if (drops && recorded_hit) begin
-      record_slot = record_match;
-    end else if (any_free) begin
-      record_slot = first_free;
-    end else begin
-      record_slot[record_pointer] = 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_valid    <= '0;
-      record_pointer  <= 3'd0;
       recorded_valid  <= 1'b0;
       recorded_timing <= 14'd0;
       recorded_ssb    <= 3'd0;
       recorded_hyp    <= 3'd0;
     end else if (clear) begin
-      record_valid    <= '0;
-      record_pointer  <= 3'd0;
       recorded_valid  <= 1'b0;
-    end else begin
-      if (opens || joins || replaces) begin
-        record_valid <= record_valid & ~record_match;
-      end
-      if (record_write) begin
-        for (int record = 0; record < RECORDS; record++) begin
-          if (record_slot[record]) begin
-            record_valid[record] <= 1'b1;
-          end
-        end
-        // the pointer moves only when every place is taken
-        if (!(drops && recorded_hit) && !any_free) begin
-          record_pointer <= (record_pointer == 3'(RECORDS - 1)) ? 3'd0 : record_pointer + 3'd1;
-        end
-        recorded_valid  <= 1'b1;
-        recorded_timing <= record_write_timer;
-        recorded_ssb    <= record_write_ssb;
-        recorded_hyp    <= record_write_hyp;
-      end
+    end else if (record_write) begin
+      recorded_valid  <= 1'b1;
+      recorded_timing <= record_write_timer;
+      recorded_ssb    <= record_write_ssb;
+      recorded_hyp    <= record_write_hyp;
+    end
+  end
+
+  // a capture that runs to its end serves its index
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      served_valid <= '0;
+    end else if (clear) begin
+      served_valid <= '0;
+    end else if (capture_done) begin
+      served_valid[held_ssb] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int record = 0; record < RECORDS; record++) begin
-      if (record_write && record_slot[record]) begin
-        record_timer[record] <= record_write_timer;
-        record_hyp[record]   <= record_write_hyp;
-        record_count[record] <= record_write_count;
-      end
-    end
-  end
-
-  // match forwarding
-  always_comb begin
-    for (int record = 0; record < RECORDS; record++) begin
-      if (record_write && record_slot[record]) begin
-        if (replaces) begin
-          record_match_next[record] = anchor_record_match;
-        end else if (abandon_write) begin
-          record_match_next[record] = abandon_record_match;
-        end else begin
-          record_match_next[record] = incoming_record_match;
-        end
-      end else if ((opens || joins || replaces) && record_match[record]) begin
-        record_match_next[record] = 1'b0;
-      end else begin
-        record_match_next[record] = stored_match[record];
-      end
-    end
-  end
-
-  // count forwarding, the largest count as a tree of two levels
-  logic [2:0] count_next [RECORDS];
-  logic [2:0] matched_count [RECORDS];
-  logic [2:0] pair_count [RECORDS / 2];
-
-  function automatic logic [2:0] larger(input logic [2:0] first, input logic [2:0] second);
-    larger = (first > second) ? first : second;
-  endfunction
-
-  // the three comparisons run side by side
-  function automatic logic [2:0] largest(input logic [2:0] first, input logic [2:0] second,
-                                         input logic [2:0] third);
-    if ((first >= second) && (first >= third)) begin
-      largest = first;
-    end else if (second >= third) begin
-      largest = second;
-    end else begin
-      largest = third;
-    end
-  endfunction
-
-  always_comb begin
-    for (int record = 0; record < RECORDS; record++) begin
-      count_next[record]    = (record_write && record_slot[record]) ? record_write_count : record_count[record];
-      matched_count[record] = record_match_next[record] ? count_next[record] : 3'd0;
-    end
-  end
-
-  for (genvar pair = 0; pair < RECORDS / 2; pair++) begin : g_pair
-    assign pair_count[pair] = larger(matched_count[2 * pair], matched_count[2 * pair + 1]);
-  end
-
-  assign match_count_next = largest(pair_count[0], pair_count[1], pair_count[2]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      record_match <= '0;
-      match_count  <= 3'd0;
-    end else begin
-      record_match <= record_match_next & {RECORDS{~clear}};
-      match_count  <= clear ? 3'd0 : match_count_next;
+    if (capture_done) begin
+      served_timer[held_ssb] <= held_timer;
+      served_hyp[held_ssb]   <= held_hyp;
     end
   end
 
