@@ -77,15 +77,14 @@ The findings of the architecture review are given in the following table.
        is never detected.
      - high
      - Detections within 4 samples and of one hypothesis share the capture.
-       A dropped detection's timing and hypothesis are recorded with a miss
-       count, which rises each time the timing is dropped again. A
-       detection whose count exceeds the priority of the gathering group or
-       of the capture replaces that group or abandons that capture, and the
-       loser is recorded with its priority + 1. Equal priorities never
-       pre-empt. The intake keeps 6 records, as many as the detections
-       of one window, and a new record takes a free record first. N
-       timings that collide in every burst are captured in turn, each once
-       in every N bursts, for N up to 7.
+       Each SSB index keeps the timing of its last capture that ran to its
+       end, and a detection's turn is its distance behind that timing in
+       cyclic timing order. A detection whose turn exceeds the priority of
+       the gathering group or of the capture at its SSB index replaces
+       that group or abandons that capture. Equal priorities never
+       pre-empt. N timings that collide in every burst at one SSB index
+       are captured in turn, each once in every N bursts, for any N and at
+       every SSB index independently.
      - collisions run (cells 2 samples apart, a shared pair and a cell
        96 samples (50 us) later captured in turn over two rounds in one
        burst, two cells with the same NID2, three cells 9 samples apart

@@ -738,7 +738,7 @@ at their largest value.
    * - 0x30
      - RECORDED
      - RO
-     - 31 valid, 22:20 hypothesis, 18:16 SSB index, 13:0 timing of the newest recorded drop
+     - 31 valid, 22:20 hypothesis, 18:16 SSB index, 13:0 timing of the newest dropped, replaced or abandoned detection
      - 0
    * - 0x34
      - DETECT_COUNT
@@ -938,7 +938,9 @@ The outcomes on the report path are given in the following table.
 Detection
 ---------
 
-The outcomes where detections meet are given in the following table.
+A detection's turn at its SSB index, and a group's priority, are defined in
+the Liard-CSM Specification, section SSS Detection and Measurement. The
+outcomes where detections meet are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -952,28 +954,24 @@ The outcomes where detections meet are given in the following table.
        scored at its own timing.
    * - Detection with another hypothesis or timing while the capture is
        busy
-     - Dropped, counted in DROPS and recorded in one of 6 records with
-       its timing, hypothesis and a miss count. RECORDED shows the newest
-       record written. A record it matches (same hypothesis, timing within
-       4 samples) is renewed with the largest matched count + 1, at most
-       7. Otherwise a new record of count 1 takes the first free record,
-       or, when all 6 are in use, overwrites them in rotation.
-   * - Detection that matches a record, against a gathering group
-     - Replaces the group when its matched count exceeds the group's
-       priority, the largest count that the group's members used up. The
-       replaced members are dropped, counted in DROPS and recorded by
-       their first timing with the group's priority + 1. Otherwise it
-       joins the group if it fits, or is dropped.
-   * - Detection that matches a record, while the capture is busy
-     - Opens a group when its matched count exceeds the capture's
-       priority. When that group closes, the capture is abandoned in any
-       phase. Its unresolved members are dropped, counted in DROPS and
-       recorded by the timing of its first detection with the capture's
-       priority + 1, and no further cell of it is reported.
-   * - Groups of equal priority
+     - Dropped, counted in DROPS and recorded in RECORDED with its timing,
+       hypothesis and SSB index.
+   * - Detection against a gathering group at the group's SSB index
+     - Replaces the group when its turn exceeds the group's priority, the
+       largest turn among the group's members. The replaced members are
+       dropped, counted in DROPS, and the group's first timing is recorded
+       in RECORDED. Otherwise it joins the group if it fits, or is dropped.
+   * - Detection at the busy capture's SSB index
+     - Opens a group when its turn exceeds the capture's priority. When
+       that group closes, the capture is abandoned in any phase. Its
+       unresolved members are dropped and counted in DROPS, the timing of
+       its first detection is recorded in RECORDED, and no further cell of
+       it is reported.
+   * - Groups of equal priority, or at different SSB indices
      - Never pre-empt each other. The earlier group keeps its place.
-   * - N timings that collide in every burst, N up to 7
-     - Captured in turn, each once in every N bursts.
+   * - N timings that collide in every burst at one SSB index
+     - Captured in turn in timing order, each once in every N bursts, at
+       every SSB index independently.
    * - Two detections with the same NID2 in one capture
      - The second cannot take the NID1 already assigned to the first, so
        they never resolve to the same PCI.

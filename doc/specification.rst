@@ -564,32 +564,32 @@ cyclic prefix) share one capture, taken at their earliest timing T0. Any
 other detection is captured only if the capture is free. Otherwise it is
 dropped, counted, and recorded with its timing and SSB index.
 
-The intake keeps 6 records, as many as the detections that one window can
-bring (two per NID2). Each record holds a timing, a hypothesis and a miss
-count from 1 to 7. A detection matches a record when it has the record's
-hypothesis and a timing within 4 samples of it.
-Its count is the largest count among the records it matches, or 0 if it
-matches none. A detection that opens or joins a group uses up the records
-it matches, and a group's priority is the largest count that its members
-used up. A dropped detection renews the records it matches with its count
-+ 1, or writes a new record with count 1. Counts saturate at 7. A new
-record takes the first free record, and a record used up in the same clock
-counts as free. When all 6 are in use, new records overwrite them in
-rotation, which advances only on such a write.
+Each SSB index keeps the timing and hypothesis of the last group whose
+capture ran to its end there, its served timing. It is written when the
+capture resolves its last member, never by an abandoned capture or a group
+dropped for lateness, and is cleared by CTRL.enable. A detection's turn at
+its SSB index is the served key less its own key, modulo 2^17, where a key
+is the 14-bit timing followed by the 3-bit hypothesis. The timing next after
+the served one therefore has the largest turn, and the timings before it
+follow in cyclic order. A detection with the served hypothesis and a timing
+within 4 samples of the served timing has turn 0, as has every detection at
+an SSB index with no served timing. A group's priority is the largest turn
+among its members.
 
-A detection whose count exceeds the priority of the gathering group
-replaces that group. The replaced members are dropped and counted, and
-their first timing is recorded with the group's priority + 1. A detection
-whose count exceeds the priority of the busy capture opens a group, and
-when that group closes, the capture is abandoned in whatever phase it has
-reached. The abandoned group's unresolved members are dropped and counted,
-the timing of its first detection is recorded with the capture's priority
-+ 1, no further cell of it is reported, and the RSSI window restarts at
-the new group's S. Equal priorities never pre-empt, so the earlier group
-keeps its place. N timings that collide in every burst are therefore
-captured in turn, each once in every N bursts, for N up to 7 (the number of
-records plus one). Each burst leaves a record for every timing that it does
-not capture, so N - 1 records stay in use.
+A detection at the gathering group's SSB index whose turn exceeds the
+group's priority replaces that group. The replaced members are dropped and
+counted, and their first timing is recorded. A detection at the busy
+capture's SSB index whose turn exceeds the capture's priority opens a
+group, and when that group closes, the capture is abandoned in whatever
+phase it has reached. The abandoned group's unresolved members are dropped
+and counted, the timing of its first detection is recorded, no further cell
+of it is reported, and the RSSI window restarts at the new group's S. Equal
+priorities never pre-empt, so the earlier group keeps its place, and groups
+at different SSB indices never pre-empt each other. N timings that collide
+in every burst at one SSB index are therefore captured in turn in timing
+order, each once in every N bursts, for any N and at every SSB index
+independently. The recorded timing is the newest dropped detection,
+replaced group or abandoned group, with its SSB index and hypothesis.
 
 The capture copies samples S to S + 127 (S taken from T0) into the capture
 SRAM, derotates them by exp(-j 2 pi h' n / 256), where h' = h - (NUM_HYP -
@@ -2076,7 +2076,7 @@ The expected cells of a round are formed as the partition forms them. From
 the model's samples the bench follows the PSS detection windows (candidates
 against PSS_THRESHOLD, PEAK_WINDOW and the kept peaks of Section 3.6),
 passes each window's detections through the grouping, drop and record
-rules of Section 3.7, with the miss counts, priorities and abandoned
+rules of Section 3.7, with the served timings, turns, priorities and abandoned
 captures, and scores the members of each capture in search order with the
 model's integer SSS path, threshold decision included. Every run but
 crowd_phases and the timings rounds of collisions also requires these

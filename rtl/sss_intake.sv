@@ -169,27 +169,27 @@ module sss_intake
   // --------------------------------------------------------------------------
 
   // The turn of a detection is formed while it waits in the lookup
-  // register, from the served timing of its SSB index.
+  // register. It is formed against every SSB index's served timing and
+  // then selected, since the SSB index comes late from the position lookup.
   logic [13:0]            served_timer [SSB_INDICES];
   logic [2:0]             served_hyp [SSB_INDICES];
   logic [SSB_INDICES-1:0] served_valid;
-  logic [13:0]            lookup_served_timer;
-  logic [2:0]             lookup_served_hyp;
-  logic                   lookup_served_valid;
-  logic [13:0]            served_distance;
-  logic                   served_near;
+  logic [16:0]            index_turn [SSB_INDICES];
   logic [16:0]            turn_next;
   logic [16:0]            turn;
 
-  assign lookup_served_timer = served_timer[peak_ssb_index];
-  assign lookup_served_hyp   = served_hyp[peak_ssb_index];
-  assign lookup_served_valid = served_valid[peak_ssb_index];
-  assign served_distance     = peak_timer - lookup_served_timer;
-  assign served_near         = (lookup_hyp == lookup_served_hyp)
-                             && ((served_distance <= 14'd4) || (served_distance >= 14'h3FFC));
-  assign turn_next           = (lookup_served_valid && !served_near)
-                             ? {lookup_served_timer, lookup_served_hyp} - {peak_timer, lookup_hyp}
+  for (genvar index = 0; index < SSB_INDICES; index++) begin : g_turn
+    logic [13:0] distance;
+    logic        near;
+    assign distance          = peak_timer - served_timer[index];
+    assign near              = (lookup_hyp == served_hyp[index])
+                             && ((distance <= 14'd4) || (distance >= 14'h3FFC));
+    assign index_turn[index] = (served_valid[index] && !near)
+                             ? {served_timer[index], served_hyp[index]} - {peak_timer, lookup_hyp}
                              : 17'd0;
+  end
+
+  assign turn_next = index_turn[peak_ssb_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
