@@ -15,7 +15,7 @@ module sss_tb;
   localparam real PI            = 3.14159265358979323846;
   localparam int  SLOT_CLOCKS   = 60;
   localparam int  HALF_FRAME    = 9600;
-  localparam int  RECORD_LENGTH = 26 * 9600;
+  localparam int  RECORD_LENGTH = 54 * 9600;
   localparam int  RSSI_ADVANCE  = 106;
   localparam int  SSS_OFFSET    = 147;
   // the specification allows 0.5 dB; the datapath stays within 0.02 dB, and
@@ -461,6 +461,9 @@ module sss_tb;
     bit          aborted;
     logic [23:0] threshold;
     string       name;
+    int          ssb;
+    int          drops;
+    int          recorded;
   } window_t;
 
   typedef struct {
@@ -782,6 +785,16 @@ module sss_tb;
     while (index_now < index) @(posedge clk);
   endtask
 
+  // The detector keeps no time while it is idle, so the idle part of a
+  // burst can be skipped.
+  task automatic skip_to(input int index);
+    if (index_now >= index) return;
+    while (slot_cycle != SLOT_CLOCKS / 2) @(posedge clk);
+    index_now <= index;
+    decimated_index <= 16'(index);
+    @(posedge clk);
+  endtask
+
   task automatic send_window(input window_t window);
     wait_index(window.deliver_index);
     @(posedge clk);
@@ -821,6 +834,9 @@ module sss_tb;
     value.deadline = 822;
     value.aborted = 1'b0;
     value.threshold = THRESHOLD_LOW;
+    value.ssb = -1;
+    value.drops = 0;
+    value.recorded = -1;
     return value;
   endfunction
 
@@ -873,8 +889,130 @@ module sss_tb;
 
   window_t turn_windows [TURN_CASES][$];
 
+  // Timings that collide in every burst at several SSB indices, 8 samples
+  // apart so that none share a capture, each scene from a restart. A window
+  // brings its detections in NID2 order, as the PSS detector sends them, and
+  // a NID2 carries two only in a window of six, the earlier timing first.
+  // Since a window holds at most six detections, nine timings at one index
+  // come in two peak windows of 48 samples, six and then three.
+  localparam int    COLLIDE_SCENES  = 3;
+  localparam int    COLLIDE_SPACING = 8;
+  localparam int    COLLIDE_WINDOW  = 48;
+  localparam string COLLIDE_NAME [COLLIDE_SCENES]   = '{"pairs", "triples", "nine"};
+  localparam int    COLLIDE_FIRST [COLLIDE_SCENES]  = '{26, 30, 36};
+  localparam int    COLLIDE_BURSTS [COLLIDE_SCENES] = '{4, 6, 18};
+  localparam int    COLLIDE_COUNT [COLLIDE_SCENES]  = '{2, 3, 9};
+  localparam int    COLLIDE_SPLIT [COLLIDE_SCENES]  = '{2, 3, 6};
+  localparam int    COLLIDE_SETS [COLLIDE_SCENES]   = '{8, 4, 1};
+  localparam int    COLLIDE_SSB [COLLIDE_SCENES][8] = '{'{0, 1, 2, 3, 4, 5, 6, 7},
+                                                       '{1, 2, 5, 6, 0, 0, 0, 0},
+                                                       '{4, 0, 0, 0, 0, 0, 0, 0}};
+
+  // arrival order of the timings at each SSB index
+  localparam string COLLIDE_ORDER [COLLIDE_SCENES][8] = '{'{"01", "10", "10", "01", "01", "10", "10", "01"},
+                                                         '{"012", "210", "201", "120", "", "", "", ""},
+                                                         '{"130425786", "", "", "", "", "", "", ""}};
+
+  window_t collide_windows [$];
+
+  function automatic int arrival(input int scene, input int set, input int place);
+    string order;
+    order = COLLIDE_ORDER[scene][set];
+    return int'(order.getc(place)) - int'("0");
+  endfunction
+
+  // NID2 from the place in the window, NID1 distinct over all scenes
+  function automatic int collide_pci(input int scene, input int set, input int timing);
+    int place;
+    int size;
+    place = 0;
+    for (int position = 0; position < COLLIDE_COUNT[scene]; position++) begin
+      if (arrival(scene, set, position) == timing) place = position;
+    end
+    size = COLLIDE_SPLIT[scene];
+    if (place >= COLLIDE_SPLIT[scene]) begin
+      place -= COLLIDE_SPLIT[scene];
+      size = COLLIDE_COUNT[scene] - COLLIDE_SPLIT[scene];
+    end
+    return 3 * ((11 + 37 * (72 * scene + 9 * set + timing)) % 336) + (NUM_NID2 * place) / size;
+  endfunction
+
+  // served timing and hypothesis per SSB index, -1 when none
+  int rule_served_timer [8];
+  int rule_served_hyp [8];
+
+  function automatic int rule_turn(input int ssb, input int index, input int hyp);
+    int distance;
+    if (rule_served_timer[ssb] < 0) return 0;
+    distance = (timer_of(index) - rule_served_timer[ssb]) & 32'h3FFF;
+    if ((hyp == rule_served_hyp[ssb]) && ((distance <= 4) || (distance >= 32'h3FFC))) return 0;
+    return ((8 * rule_served_timer[ssb] + rule_served_hyp[ssb]) - (8 * timer_of(index) + hyp)) & 32'h1FFFF;
+  endfunction
+
+  // The windows of one SSB index in one burst under the intake's rule: the
+  // member captured, and the drops and last record of each window. The
+  // scenes are timed so that the first window finds the capture free and
+  // its RSSI in, and a later one comes while the capture waits for its copy
+  // and its RSSI. No member joins another, since the timings are more than
+  // 4 samples apart.
+  function automatic void rule_windows(inout window_t list [$], input int ssb);
+    bit busy;
+    int capture_turn;
+    int capture_part;
+    int capture_member;
+    busy = 1'b0;
+    capture_turn = 0;
+    capture_part = 0;
+    capture_member = 0;
+    foreach (list[part]) begin
+      bit gathering;
+      int group_turn;
+      int group_member;
+      gathering = 1'b0;
+      group_turn = 0;
+      group_member = 0;
+      list[part].ssb = ssb;
+      foreach (list[part].detections[member]) begin
+        int turn;
+        turn = rule_turn(ssb, list[part].detections[member].index, list[part].detections[member].hyp);
+        if (!gathering && (!busy || (turn > capture_turn))) begin
+          gathering = 1'b1;
+          group_turn = turn;
+          group_member = member;
+        end else if (gathering && (turn > group_turn)) begin
+          list[part].drops++;
+          list[part].recorded = list[part].detections[group_member].index;
+          group_turn = turn;
+          group_member = member;
+        end else begin
+          list[part].drops++;
+          list[part].recorded = list[part].detections[member].index;
+        end
+      end
+
+      // the closed group abandons a waiting capture of lower priority
+      if (gathering) begin
+        if (busy) begin
+          list[part].drops++;
+          list[part].recorded = list[capture_part].detections[capture_member].index;
+        end
+        busy = 1'b1;
+        capture_turn = group_turn;
+        capture_part = part;
+        capture_member = group_member;
+      end
+    end
+
+    list[capture_part].detections[capture_member].captured = 1'b1;
+    list[capture_part].capture_start = list[capture_part].detections[capture_member].index;
+    list[capture_part].capture_hyp = list[capture_part].detections[capture_member].hyp;
+    rule_served_timer[ssb] = timer_of(list[capture_part].detections[capture_member].index);
+    rule_served_hyp[ssb] = list[capture_part].detections[capture_member].hyp;
+  endfunction
+
   initial begin
     int frame [4];
+    int next;
     window_t window;
     real     centre_hz;
     real     midpoint_hz;
@@ -1009,6 +1147,47 @@ module sss_tb;
                                                 timing == burst % count, pci));
         end
         turn_windows[turn_case].push_back(window);
+      end
+    end
+    for (int scene = 0; scene < COLLIDE_SCENES; scene++) begin
+      int count;
+      int split;
+      count = COLLIDE_COUNT[scene];
+      split = COLLIDE_SPLIT[scene];
+      foreach (rule_served_timer[ssb]) rule_served_timer[ssb] = -1;
+      for (int burst = 0; burst < COLLIDE_BURSTS[scene]; burst++) begin
+        for (int set = 0; set < COLLIDE_SETS[scene]; set++) begin
+          int      ssb;
+          int      peak;
+          window_t list [$];
+          ssb = COLLIDE_SSB[scene][set];
+          peak = (COLLIDE_FIRST[scene] + burst) * HALF_FRAME + ssb_peak(ssb);
+          list.delete();
+          for (int timing = 0; timing < count; timing++) begin
+            int pci;
+            pci = collide_pci(scene, set, timing);
+            add_cell(peak + COLLIDE_SPACING * timing, STRONG, centre_hz, pci / 3, pci % 3);
+          end
+          for (int part = 0; part * split < count; part++) begin
+            int earliest;
+            window = window_of($sformatf("%s %0d SSB %0d%s", COLLIDE_NAME[scene], burst, ssb,
+                                         (part == 0) ? "" : " second"), 0, 0, CENTRE_HYP);
+            earliest = -1;
+            for (int place = part * split; (place < part * split + split) && (place < count); place++) begin
+              int index;
+              int pci;
+              index = peak + COLLIDE_SPACING * arrival(scene, set, place);
+              pci = collide_pci(scene, set, arrival(scene, set, place));
+              window.detections.push_back(detection(pci % 3, CENTRE_HYP, index, 1'b0, pci));
+              if ((earliest < 0) || (index < earliest)) earliest = index;
+            end
+            // emitted just after the peak window ends
+            window.deliver_index = earliest + COLLIDE_WINDOW + 2;
+            list.push_back(window);
+          end
+          rule_windows(list, ssb);
+          foreach (list[part]) collide_windows.push_back(list[part]);
+        end
       end
     end
     quantize(8.0);
@@ -1150,6 +1329,7 @@ module sss_tb;
     for (int turn_case = 0; turn_case < TURN_CASES; turn_case++) begin
       foreach (turn_windows[turn_case][index]) model_window(turn_windows[turn_case][index]);
     end
+    foreach (collide_windows[index]) model_window(collide_windows[index]);
 
     // reset and start
     repeat (5) @(posedge clk);
@@ -1361,6 +1541,100 @@ module sss_tb;
       end
       $display("turn %0d timings over %0d bursts: %0d checks failed", count, 2 * count, failed - failed_before);
     end
+
+    // collisions at several SSB indices, each scene from a restart
+    next = 0;
+    for (int scene = 0; scene < COLLIDE_SCENES; scene++) begin
+      int count;
+      int failed_before;
+      int reported [20][8];
+      count = COLLIDE_COUNT[scene];
+      failed_before = failed;
+      enable_start <= 1'b1;
+      @(posedge clk);
+      enable_start <= 1'b0;
+      for (int burst = 0; burst < COLLIDE_BURSTS[scene]; burst++) begin
+        int    base;
+        int    burst_dropped;
+        int    burst_drops;
+        int    finish;
+        int    cells_due;
+        string name;
+        base = (COLLIDE_FIRST[scene] + burst) * HALF_FRAME;
+        name = $sformatf("%s %0d", COLLIDE_NAME[scene], burst);
+        burst_dropped = int'(drop_count);
+        burst_drops = 0;
+        finish = 0;
+        skip_to(collide_windows[next].deliver_index - COLLIDE_WINDOW - 16);
+
+        // record and drops of every window
+        while ((next < collide_windows.size()) && (collide_windows[next].deliver_index < base + HALF_FRAME)) begin
+          window_t current;
+          int      dropped_before;
+          current = collide_windows[next];
+          dropped_before = int'(drop_count);
+          send_window(current);
+          repeat (20) @(posedge clk);
+          if (current.recorded >= 0) begin
+            check(recorded_valid && (int'(recorded_timing) == timer_of(current.recorded))
+                  && (int'(recorded_ssb) == current.ssb) && (int'(recorded_hyp) == CENTRE_HYP),
+                  $sformatf("%s: recorded timing %0d SSB %0d, expected %0d SSB %0d", current.name, recorded_timing,
+                            recorded_ssb, timer_of(current.recorded), current.ssb));
+          end
+          check(int'(drop_count) == dropped_before + current.drops,
+                $sformatf("%s: drop count %0d, expected %0d", current.name, drop_count,
+                          dropped_before + current.drops));
+          burst_drops += current.drops;
+          finish = current.deliver_index + current.deadline;
+          next++;
+        end
+
+        wait_index(finish);
+        cells_due = cells_before(base + HALF_FRAME);
+        check(cells_seen == cells_due, $sformatf("%s: %0d cells seen, %0d expected", name, cells_seen, cells_due));
+        check(int'(drop_count) == burst_dropped + burst_drops,
+              $sformatf("%s: drop count %0d, expected %0d", name, drop_count, burst_dropped + burst_drops));
+        for (int set = 0; set < COLLIDE_SETS[scene]; set++) begin
+          reported[burst][set] = -1;
+          for (int timing = 0; timing < count; timing++) begin
+            foreach (table_model[entry]) begin
+              if ((table_model[entry].pci == collide_pci(scene, set, timing))
+                  && (table_model[entry].ssb == COLLIDE_SSB[scene][set]) && (table_model[entry].count == 1)) begin
+                reported[burst][set] = timing;
+              end
+            end
+          end
+        end
+        burst_close <= 1'b1;
+        @(posedge clk);
+        burst_close <= 1'b0;
+        repeat (2000) @(posedge clk);
+        check_drain(burst, burst_drops, name);
+      end
+
+      // every timing once in every N bursts, in cyclic timing order
+      for (int set = 0; set < COLLIDE_SETS[scene]; set++) begin
+        for (int burst = 1; burst < COLLIDE_BURSTS[scene]; burst++) begin
+          if (reported[burst - 1][set] >= 0) begin
+            check(reported[burst][set] == (reported[burst - 1][set] + 1) % count,
+                  $sformatf("%s: SSB %0d reports timing %0d in burst %0d after timing %0d", COLLIDE_NAME[scene],
+                            COLLIDE_SSB[scene][set], reported[burst][set], burst, reported[burst - 1][set]));
+          end
+        end
+        for (int start = 0; start + count <= COLLIDE_BURSTS[scene]; start++) begin
+          for (int timing = 0; timing < count; timing++) begin
+            int captures;
+            captures = 0;
+            for (int burst = start; burst < start + count; burst++) captures += int'(reported[burst][set] == timing);
+            check(captures == 1, $sformatf("%s: SSB %0d timing %0d reported %0d times in bursts %0d to %0d",
+                                           COLLIDE_NAME[scene], COLLIDE_SSB[scene][set], timing, captures, start,
+                                           start + count - 1));
+          end
+        end
+      end
+      $display("%s: %0d timings at %0d SSB indices over %0d bursts: %0d checks failed", COLLIDE_NAME[scene], count,
+               COLLIDE_SETS[scene], COLLIDE_BURSTS[scene], failed - failed_before);
+    end
     check(cells_seen == expected.size(), $sformatf("%0d cells seen, %0d expected", cells_seen, expected.size()));
 
     check(full_done, "second table finished");
@@ -1537,7 +1811,7 @@ module sss_tb;
 
   // watchdog
   initial begin
-    #150ms;
+    #200ms;
     $display("FAIL watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
