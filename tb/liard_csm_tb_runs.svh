@@ -635,6 +635,7 @@
 
   task automatic timing_turns();
     logic [31:0] data;
+    int          drops_base;
     int          first_head;
     int          bursts_of[$];
     int          pcis[$];
@@ -651,6 +652,7 @@
       band_write(p, SSB_TOLERANCE, 32'd4);
     release_bands();
     reg_write(band_address(0, DROPS), 32'h0);
+    drops_base = chain_drops[0];
     for (int c = 0; c < case_cells; c++)
       if (cell_band[c] == 0)
         pcis.push_back(cell_pci[c]);
@@ -670,10 +672,7 @@
       if (int'(data[15:0]) != 2 * (burst + 1))
         fail($sformatf("timing turns burst %0d: partition 0 DROPS %08h, expected %0d capture drops", burst, data,
                        2 * (burst + 1)));
-      reg_read(band_address(0, RECORDED), data);
-      if (!data[31] || int'(data[13:0]) != chain_last_record[0] || data[18:16] != 3'd3)
-        fail($sformatf("timing turns burst %0d: partition 0 RECORDED %08h, expected valid, SSB 3, timing %0d", burst,
-                       data, chain_last_record[0]));
+      chain_registers_check(0, drops_base, $sformatf("timing turns burst %0d", burst));
       drain_reports(2000);
       for (int k = first_head; k < heads_log[0].size(); k++)
         bursts_of.push_back(burst * 8192 + heads_log[0][k]);

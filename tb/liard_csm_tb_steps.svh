@@ -459,47 +459,57 @@
     bit          last;
   } detection_t;
 
-  // a record's miss count runs from 1 to 7
-  localparam int CHAIN_RECORDS = 6;
-
-  typedef struct {
-    bit valid;
-    int timer;
-    int hypothesis;
-    int count;
-  } record_t;
-
-  // One capture as the intake and the detector form it
+  // One capture as the intake and the detector form it. The group's SSB
+  // index, timing and hypothesis are its opening detection's, and its
+  // priority is the largest turn of its members.
   typedef struct {
     detection_t members[$];
     int         offsets[$];
     int         anchor;
     int         anchor_timer;
+    int         ssb;
+    int         hypothesis;
     int         low;
     int         high;
-    int         misses;
+    int         largest_turn;
     int         taken;
     int         abandoned;
   } group_t;
 
-  // intake and capture state of each partition, cleared at enable
-  record_t chain_records        [NUM_BANDS][CHAIN_RECORDS];
-  int      chain_pointer        [NUM_BANDS];
-  int      chain_last_record    [NUM_BANDS];
-  int      chain_resume         [NUM_BANDS];
-  int      chain_rssi_due       [NUM_BANDS];
-  bit      chain_busy           [NUM_BANDS];
-  group_t  chain_capture        [NUM_BANDS];
-  bit      chain_waiting        [NUM_BANDS];
-  group_t  chain_closed         [NUM_BANDS];
-  group_t  chain_captures       [NUM_BANDS][$];
-  bit      round_chain_decides  = 1'b0;
+  // last capture that ran to its end at an SSB index
+  typedef struct {
+    bit valid;
+    int timer;
+    int hypothesis;
+  } served_t;
+
+  // RECORDED as the intake writes it
+  typedef struct {
+    bit valid;
+    int timer;
+    int ssb;
+    int hypothesis;
+  } recorded_t;
+
+  // Intake and capture state of each partition, cleared at enable.
+  // chain_drops counts DROPS' capture drops since the enable.
+  served_t   chain_served         [NUM_BANDS][8];
+  recorded_t chain_recorded       [NUM_BANDS];
+  int        chain_drops          [NUM_BANDS];
+  int        chain_resume         [NUM_BANDS];
+  int        chain_rssi_due       [NUM_BANDS];
+  bit        chain_busy           [NUM_BANDS];
+  group_t    chain_capture        [NUM_BANDS];
+  bit        chain_waiting        [NUM_BANDS];
+  group_t    chain_closed         [NUM_BANDS];
+  group_t    chain_captures       [NUM_BANDS][$];
+  bit        round_chain_decides  = 1'b0;
 
   function automatic void chain_reset(input int p);
-    for (int r = 0; r < CHAIN_RECORDS; r++)
-      chain_records[p][r] = '{1'b0, 0, 0, 0};
-    chain_pointer[p] = 0;
-    chain_last_record[p] = -1;
+    for (int index = 0; index < 8; index++)
+      chain_served[p][index] = '{1'b0, 0, 0};
+    chain_recorded[p] = '{1'b0, 0, 0, 0};
+    chain_drops[p] = 0;
     chain_resume[p] = 0;
     chain_rssi_due[p] = 0;
     chain_busy[p] = 1'b0;
@@ -615,37 +625,47 @@
     return start;
   endfunction
 
-  // timings within 4 samples in the intake's 14 bits, same hypothesis
-  function automatic bit record_matches(input record_t record, input detection_t detection);
+  // Turn of a detection at its SSB index: the served timing and hypothesis
+  // less its own, as one 17-bit number with the hypothesis in the low 3
+  // bits. A timing within 4 samples of the served one with its hypothesis,
+  // or an index with none served, has turn 0.
+  function automatic int chain_turn(input int p, input detection_t detection);
+    served_t     served;
     logic [13:0] distance;
-    distance = 14'(detection.timer - record.timer);
-    return record.valid && record.hypothesis == detection.hypothesis && (distance <= 14'd4 || distance >= 14'h3FFC);
+    logic [16:0] turn;
+    served = chain_served[p][detection.ssb];
+    distance = 14'(detection.timer - served.timer);
+    if (!served.valid)
+      return 0;
+    if (served.hypothesis == detection.hypothesis && (distance <= 14'd4 || distance >= 14'h3FFC))
+      return 0;
+    turn = 17'(8 * served.timer + served.hypothesis) - 17'(8 * detection.timer + detection.hypothesis);
+    return int'(turn);
   endfunction
 
-  // A dropped detection renews the records it matches. A new record takes
-  // the first free place, or the places in turn when every place is taken.
-  // The record takes the missed priority + 1, at most 7.
-  function automatic void record_write(input int p, input int timer, input int hypothesis,
-                                       input bit [CHAIN_RECORDS-1:0] matched, input int missed);
-    int count;
-    int place;
-    count = missed < 7 ? missed + 1 : 7;
-    chain_last_record[p] = timer;
-    if (matched != '0) begin
-      for (int r = 0; r < CHAIN_RECORDS; r++)
-        if (matched[r])
-          chain_records[p][r] = '{1'b1, timer, hypothesis, count};
-      return;
-    end
-    place = -1;
-    for (int r = CHAIN_RECORDS - 1; r >= 0; r--)
-      if (!chain_records[p][r].valid)
-        place = r;
-    if (place < 0) begin
-      place = chain_pointer[p];
-      chain_pointer[p] = (chain_pointer[p] + 1) % CHAIN_RECORDS;
-    end
-    chain_records[p][place] = '{1'b1, timer, hypothesis, count};
+  function automatic void chain_record(input int p, input int timer, input int ssb, input int hypothesis);
+    chain_recorded[p] = '{1'b1, timer, ssb, hypothesis};
+  endfunction
+
+  function automatic void chain_drop(input int p, input detection_t detection);
+    chain_drops[p]++;
+    chain_record(p, detection.timer, detection.ssb, detection.hypothesis);
+  endfunction
+
+  function automatic group_t group_open(input detection_t detection, input int turn);
+    group_t group;
+    group.members = '{detection};
+    group.offsets = '{0};
+    group.anchor = detection.index;
+    group.anchor_timer = detection.timer;
+    group.ssb = detection.ssb;
+    group.hypothesis = detection.hypothesis;
+    group.low = 0;
+    group.high = 0;
+    group.largest_turn = turn;
+    group.taken = 0;
+    group.abandoned = -1;
+    return group;
   endfunction
 
   // Member k of a capture reaches the table about 451 + 114 k samples after
@@ -658,11 +678,16 @@
     return copy_start + 176 + 114 * k;
   endfunction
 
+  // a group taken too late for its SSS copy is dropped without a record
+  function automatic bit capture_late(input group_t group, input int t);
+    return t - (group.anchor + group.low + csm_detect_model_pkg::SSS_OFFSET) > 240;
+  endfunction
+
   function automatic void capture_take(input int p, input group_t group, input int t);
-    int sss_start;
-    sss_start = group.anchor + group.low + csm_detect_model_pkg::SSS_OFFSET;
-    if (t - sss_start > 240)
+    if (capture_late(group, t)) begin
+      chain_drops[p] += group.members.size();
       return;
+    end
     chain_capture[p] = group;
     chain_capture[p].taken = t;
     chain_capture[p].abandoned = -1;
@@ -670,14 +695,17 @@
     chain_captures[p].push_back(chain_capture[p]);
   endfunction
 
-  // the capture frees after its last member, and a waiting group is taken then
+  // The capture frees after its last member and serves its SSB index then.
+  // A waiting group is taken as it frees.
   function automatic void capture_advance(input int p, input int t);
     int free;
     free = t;
     if (chain_busy[p]) begin
       free = member_due(chain_capture[p], chain_capture[p].members.size() - 1) + 4;
-      if (t >= free)
+      if (t >= free) begin
         chain_busy[p] = 1'b0;
+        chain_served[p][chain_capture[p].ssb] = '{1'b1, chain_capture[p].anchor_timer, chain_capture[p].hypothesis};
+      end
     end
     if (!chain_busy[p] && chain_waiting[p]) begin
       chain_waiting[p] = 1'b0;
@@ -685,53 +713,61 @@
     end
   endfunction
 
-  // One window's detections through the intake's group, drop and record
+  // A closed group abandons a busy capture at its own SSB index when its
+  // priority is higher. The members not yet resolved are dropped, and the
+  // capture is recorded by its first timing.
+  function automatic void capture_abandon(input int p, input group_t group, input int t);
+    int unresolved;
+    unresolved = 0;
+    foreach (chain_capture[p].members[m])
+      if (member_due(chain_capture[p], m) > t)
+        unresolved++;
+    chain_drops[p] += unresolved;
+    chain_record(p, chain_capture[p].anchor_timer, chain_capture[p].ssb, chain_capture[p].hypothesis);
+    chain_captures[p][chain_captures[p].size() - 1].abandoned = t;
+    capture_take(p, group, t);
+  endfunction
+
+  // One window's detections through the intake's group, turn and drop
   // rules, decided at sample t after the window's end.
   function automatic void chain_intake(input int p, input detection_t window[$], input int t);
     typedef enum {INTAKE_IDLE, INTAKE_GATHER, INTAKE_CLOSED} intake_t;
-    intake_t                state;
-    group_t                 group;
-    bit [CHAIN_RECORDS-1:0] matched;
-    int                     count;
-    int                     holding;
-    bit                     accept;
-    bit                     fits;
-    int                     offset;
-    int                     rank;
-    int                     low;
-    int                     high;
+    intake_t state;
+    group_t  group;
+    int      turn;
+    int      holding;
+    bit      accept;
+    bit      fits;
+    int      offset;
+    int      rank;
+    int      low;
+    int      high;
 
     capture_advance(p, t);
     state = chain_waiting[p] ? INTAKE_CLOSED : INTAKE_IDLE;
     foreach (window[k]) begin
-      count = 0;
-      for (int r = 0; r < CHAIN_RECORDS; r++) begin
-        matched[r] = record_matches(chain_records[p][r], window[k]);
-        if (matched[r] && chain_records[p][r].count > count)
-          count = chain_records[p][r].count;
-      end
-      if (window[k].ssb >= 0) begin
+
+      // off every SSB position: counted, never recorded
+      if (window[k].ssb < 0) begin
+        chain_drops[p]++;
+      end else begin
+        turn = chain_turn(p, window[k]);
         case (state)
           INTAKE_IDLE: begin
             accept = t >= chain_rssi_due[p];
-            holding = chain_busy[p] ? chain_capture[p].misses : 0;
-            if (accept || count > holding) begin
-              group = '{members: '{window[k]}, offsets: '{0}, anchor: window[k].index,
-                        anchor_timer: window[k].timer, low: 0, high: 0, misses: count, taken: 0,
-                        abandoned: -1};
-              for (int r = 0; r < CHAIN_RECORDS; r++)
-                if (matched[r])
-                  chain_records[p][r].valid = 1'b0;
+            holding = chain_busy[p] ? chain_capture[p].largest_turn : 0;
+            if (accept || (window[k].ssb == chain_capture[p].ssb && turn > holding)) begin
+              group = group_open(window[k], turn);
               state = INTAKE_GATHER;
             end else begin
-              record_write(p, window[k].timer, window[k].hypothesis, matched, count);
+              chain_drop(p, window[k]);
             end
           end
           INTAKE_GATHER: begin
             offset = window[k].index - group.anchor;
             low = offset < group.low ? offset : group.low;
             high = offset > group.high ? offset : group.high;
-            fits = window[k].hypothesis == group.members[0].hypothesis && offset >= -4 && offset <= 4 &&
+            fits = window[k].hypothesis == group.hypothesis && offset >= -4 && offset <= 4 &&
                    high - low <= 4 && group.members.size() < 6;
             if (fits) begin
               rank = 0;
@@ -742,36 +778,30 @@
               group.offsets.insert(rank, offset);
               group.low = low;
               group.high = high;
-              if (count > group.misses)
-                group.misses = count;
-              for (int r = 0; r < CHAIN_RECORDS; r++)
-                if (matched[r])
-                  chain_records[p][r].valid = 1'b0;
-            end else if (count > group.misses) begin
-              for (int r = 0; r < CHAIN_RECORDS; r++)
-                if (matched[r])
-                  chain_records[p][r].valid = 1'b0;
-              record_write(p, group.anchor_timer, group.members[0].hypothesis, '0, group.misses);
-              group = '{members: '{window[k]}, offsets: '{0}, anchor: window[k].index,
-                        anchor_timer: window[k].timer, low: 0, high: 0, misses: count, taken: 0, abandoned: -1};
+              if (turn > group.largest_turn)
+                group.largest_turn = turn;
+            end else if (window[k].ssb == group.ssb && turn > group.largest_turn) begin
+              chain_drops[p] += group.members.size();
+              chain_record(p, group.anchor_timer, group.ssb, group.hypothesis);
+              group = group_open(window[k], turn);
             end else begin
-              record_write(p, window[k].timer, window[k].hypothesis, matched, count);
+              chain_drop(p, window[k]);
             end
           end
-          default: record_write(p, window[k].timer, window[k].hypothesis, matched, count);
+          default: chain_drop(p, window[k]);
         endcase
       end
+
+      // the group closes with the window's last detection
       if (window[k].last && state == INTAKE_GATHER) begin
         state = INTAKE_CLOSED;
         chain_rssi_due[p] = group.anchor + group.low + csm_detect_model_pkg::SSS_OFFSET + 122;
         if (!chain_busy[p]) begin
           capture_take(p, group, t);
-        end else if (group.misses > chain_capture[p].misses &&
+        end else if (group.ssb == chain_capture[p].ssb && group.largest_turn > chain_capture[p].largest_turn &&
+                     !capture_late(group, t) &&
                      t < member_due(chain_capture[p], chain_capture[p].members.size() - 1)) begin
-          chain_captures[p][chain_captures[p].size() - 1].abandoned = t;
-          record_write(p, chain_capture[p].anchor_timer, chain_capture[p].members[0].hypothesis, '0,
-                       chain_capture[p].misses);
-          capture_take(p, group, t);
+          capture_abandon(p, group, t);
         end else begin
           chain_waiting[p] = 1'b1;
           chain_closed[p] = group;
@@ -824,6 +854,23 @@
     chain_resume[p] = first;
     capture_advance(p, last);
   endfunction
+
+  // DROPS' capture drops since the chain counted 'drops_base', and RECORDED,
+  // as the detection chain gives them
+  task automatic chain_registers_check(input int p, input int drops_base, input string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    reg_read(band_address(p, DROPS), data);
+    if (int'(data[15:0]) != chain_drops[p] - drops_base)
+      fail($sformatf("%s: partition %0d DROPS %08h, the detection chain counts %0d capture drops", what, p, data,
+                     chain_drops[p] - drops_base));
+    expected = {chain_recorded[p].valid, 8'h00, 3'(chain_recorded[p].hypothesis), 1'b0, 3'(chain_recorded[p].ssb),
+                2'b00, 14'(chain_recorded[p].timer)};
+    reg_read(band_address(p, RECORDED), data);
+    if (!chain_recorded[p].valid || data != expected)
+      fail($sformatf("%s: partition %0d RECORDED %08h, the detection chain's last record %08h (timing %0d, SSB %0d)",
+                     what, p, data, expected, chain_recorded[p].timer, chain_recorded[p].ssb));
+  endtask
 
   // Expected cells of the round, from the captures that the detection chain
   // forms on every enabled partition. Each member is scored by the bit-exact
