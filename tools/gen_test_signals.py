@@ -453,6 +453,22 @@ def build_cases(num_hyp):
         band(750_000, 36.0, []),
         band(-3_050_000, 36.0, []),
     ]
+
+    # Clean cells 8 samples apart, one NID2 each, so that no two share a
+    # capture and one window holds them all, in noise of 1 LSB: two cells on
+    # band 0 for L = 8 and three on band 1 for L = 4. Each sends SSB 0, which
+    # a bench plays at every SSB index. Every RE is 20 LSB, as in the timings
+    # case, since at 40 LSB the overlapping SSBs clip.
+    power = 10.0 * np.log10(240 * 20.0 ** 2)
+    cases["turns"] = [
+        band(3_300_000, 0.0, [cell(30, 0, power, 0, 0),
+                              cell(394, 0, power, 0, 8 * DECIMATION)]),
+        band(-5_000_000, 0.0, [cell(918, 0, power, 0, 0),
+                               cell(97, 0, power, 0, 8 * DECIMATION),
+                               cell(449, 0, power, 0, 16 * DECIMATION)]),
+        band(750_000, 36.0, []),
+        band(-3_050_000, 36.0, []),
+    ]
     return cases
 
 
