@@ -96,7 +96,8 @@
       "+test=loop_params",
       "+test=queue_full",
       "+test=registers",
-      "+test=peak_window"
+      "+test=peak_window",
+      "+test=turns"
     ],
     "timescale": "1ns/1ps"
   },

@@ -742,6 +742,173 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // turns: colliding timings served in turn at every SSB index
+  // --------------------------------------------------------------------------
+
+  // Partitions 0 and 1 each hold N cells of the turns case, 8 samples apart,
+  // timing and NID2 ascending, so that no two share a capture and one window
+  // holds them all, in arrival order. A half-frame plays the case's SSB 0 at
+  // each SSB index of the partition, one round each, and a burst closes it.
+  // Partition 0 has L = 8 and N = 2, partition 1 L = 4 and N = 3. Round k
+  // plays index k mod 8 on partition 0 and k mod 4 on partition 1, so that
+  // partition 1 closes two half-frames while partition 0 closes one. The
+  // detection chain decides every capture. At each index the capture serves
+  // the cells in cyclic order of timing, so half-frame h reports cell
+  // h mod N at every index, once and with its own sums, and each cell once
+  // in every N bursts.
+  //
+  // The other N - 1 detections of each index are dropped or replace the
+  // group. RECORDED holds the last of them, at the last index. When the
+  // capture is due to take the last cell, that cell replaces the group of
+  // the first, which is recorded. Otherwise the last cell is dropped.
+  localparam int TURNS_PARTITIONS = 2;
+  localparam int TURNS_ROUNDS     = 32;
+
+  int turn_pcis        [TURNS_PARTITIONS][$];
+  int turn_timings     [TURNS_PARTITIONS][$];
+  int turn_indices     [TURNS_PARTITIONS] = '{8, 4};
+  int turn_half_frames [TURNS_PARTITIONS];
+  int turn_drops_base  [TURNS_PARTITIONS];
+  int turn_first_word  [TURNS_PARTITIONS];
+
+  // the chain's captures of the half-frame: the served cell once at every index
+  function automatic void turns_expected_check(input int p);
+    int       served;
+    bit [7:0] indices;
+    served = turn_half_frames[p] % turn_pcis[p].size();
+    indices = '0;
+    foreach (pending_entries[p][k]) begin
+      if (pending_entries[p][k].pci != turn_pcis[p][served] || pending_entries[p][k].count != 1)
+        fail($sformatf("bench: turns partition %0d half-frame %0d: the detection chain expects PCI %0d SSB %0d %0d times, the turn PCI %0d once",
+                       p, turn_half_frames[p], pending_entries[p][k].pci, pending_entries[p][k].ssb,
+                       pending_entries[p][k].count, turn_pcis[p][served]));
+      indices[pending_entries[p][k].ssb] = 1'b1;
+    end
+    if (pending_entries[p].size() != turn_indices[p] || indices != 8'((1 << turn_indices[p]) - 1))
+      fail($sformatf("bench: turns partition %0d half-frame %0d: the detection chain expects %0d cells at SSB indices %08b",
+                     p, turn_half_frames[p], pending_entries[p].size(), indices));
+  endfunction
+
+  // DROPS, RECORDED and the reports of the half-frame's burst
+  task automatic turns_burst_check(input int p);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] head;
+    int          cells;
+    int          indices;
+    int          served;
+    int          recorded;
+    int          reported[8];
+    string       what;
+    cells = turn_pcis[p].size();
+    indices = turn_indices[p];
+    served = turn_half_frames[p] % cells;
+    what = $sformatf("turns partition %0d half-frame %0d", p, turn_half_frames[p]);
+
+    // N - 1 capture drops per index, and the last of them recorded
+    reg_read(band_address(p, DROPS), data);
+    if (int'(data[15:0]) != (cells - 1) * indices * (turn_half_frames[p] + 1))
+      fail($sformatf("%s: DROPS %08h, expected %0d capture drops", what, data,
+                     (cells - 1) * indices * (turn_half_frames[p] + 1)));
+    recorded = served == cells - 1 ? 0 : cells - 1;
+    expected = {1'b1, 8'h00, 3'(nearest_hypothesis(0)), 1'b0, 3'(indices - 1), 2'b00,
+                14'(pss_peak_position(indices - 1) + turn_timings[p][recorded])};
+    reg_read(band_address(p, RECORDED), data);
+    if (data != expected)
+      fail($sformatf("%s: RECORDED %08h, expected %08h (PCI %0d at SSB %0d)", what, data, expected,
+                     turn_pcis[p][recorded], indices - 1));
+    chain_registers_check(p, turn_drops_base[p], what);
+
+    // the served cell at every index, once, with a count of 1
+    reported = '{default: 0};
+    for (int w = turn_first_word[p]; w < word_log[p].size(); w++) begin
+      head = word_log[p][w];
+      if (head[31:29] != 3'd1)
+        continue;
+      reported[head[16:14]]++;
+      if (int'(head[26:17]) != turn_pcis[p][served] || head[13:0] != 14'd1)
+        fail($sformatf("%s: reports PCI %0d SSB %0d count %0d, expected PCI %0d, count 1 at each index", what,
+                       head[26:17], head[16:14], head[13:0], turn_pcis[p][served]));
+    end
+    for (int index = 0; index < 8; index++)
+      if (reported[index] != (index < indices ? 1 : 0))
+        fail($sformatf("%s: %0d cells reported at SSB index %0d, expected %0d", what, reported[index], index,
+                       index < indices ? 1 : 0));
+    turn_half_frames[p]++;
+  endtask
+
+  task automatic run_turns();
+    int                 tolerance [TURNS_PARTITIONS] = '{11, 19};
+    logic [23:0]        threshold [TURNS_PARTITIONS] = '{24'h44A000, 24'h43C000};
+    bit [NUM_BANDS-1:0] closing;
+
+    load_case("turns");
+    for (int p = 0; p < TURNS_PARTITIONS; p++) begin
+      for (int c = 0; c < case_cells; c++)
+        if (cell_band[c] == p) begin
+          turn_pcis[p].push_back(cell_pci[c]);
+          turn_timings[p].push_back(cell_timing[c] / 16);
+        end
+      for (int c = 1; c < turn_pcis[p].size(); c++)
+        if (turn_timings[p][c] != turn_timings[p][c - 1] + 8 || turn_pcis[p][c] % 3 <= turn_pcis[p][c - 1] % 3)
+          fail($sformatf("bench: turns case cell %0d of band %0d is not 8 samples after the one before, with a larger NID2",
+                         c, p));
+    end
+
+    // PSS_THRESHOLD 40 on partition 0. Three PSS symbols share each window's
+    // energy on partition 1, which leaves two of its peaks below 40 times
+    // it, so partition 1 detects at 24.
+    for (int p = 0; p < TURNS_PARTITIONS; p++) begin
+      band_l8[p] = turn_indices[p] == 8;
+      band_pss_threshold[p] = threshold[p];
+    end
+    reader_on = 1'b1;
+    start_bands(64, 1'b0);
+    hold_bands();
+    for (int p = 0; p < TURNS_PARTITIONS; p++) begin
+      band_write(p, SSB_TOLERANCE, 32'(tolerance[p]));
+      band_write(p, SSS_THRESHOLD, {8'h0, SSS_THRESHOLD_RESET});
+    end
+    release_bands();
+    for (int p = 0; p < TURNS_PARTITIONS; p++) begin
+      reg_write(band_address(p, DROPS), 32'h0);
+      turn_drops_base[p] = chain_drops[p];
+      turn_half_frames[p] = 0;
+    end
+
+    round_chain_decides = 1'b1;
+    for (int round = 0; round < TURNS_ROUNDS; round++) begin
+      note($sformatf("turns round %0d", round));
+      round_index_forced = round % 8;
+      round_cells_from_case(8'h01);
+      foreach (round_cells[k])
+        round_cells[k].index = round % turn_indices[round_cells[k].band];
+      play_round(round_start_line(0, round_lead()), round_end_line(0), 40000);
+
+      // a burst at the end of each partition's half-frame
+      closing = '0;
+      for (int p = 0; p < TURNS_PARTITIONS; p++)
+        if (round % turn_indices[p] == turn_indices[p] - 1) begin
+          closing[p] = 1'b1;
+          turns_expected_check(p);
+          turn_first_word[p] = word_log[p].size();
+        end
+      if (closing == '0)
+        continue;
+      run_burst_on(closing);
+      drain_reports(2000);
+      for (int p = 0; p < TURNS_PARTITIONS; p++)
+        if (closing[p])
+          turns_burst_check(p);
+    end
+    round_chain_decides = 1'b0;
+    round_index_forced = -1;
+    for (int p = 0; p < TURNS_PARTITIONS; p++)
+      $display("summary [%s]: partition %0d served %0d cells in turn at %0d SSB indices over %0d bursts", test_name,
+               p, turn_pcis[p].size(), turn_indices[p], turn_half_frames[p]);
+  endtask
+
+  // --------------------------------------------------------------------------
   // hypotheses: cells at every hypothesis centre, midpoint and edge
   // --------------------------------------------------------------------------
 
@@ -2227,6 +2394,7 @@
       "workload":   limit_us = 9000.0;
       "queue_full": limit_us = 9000.0;
       "crowd_phases": limit_us = 60000.0;
+      "turns":      limit_us = 16000.0;
       default:      limit_us = 5000.0;
     endcase
     #(limit_us * 1us);
@@ -2246,7 +2414,7 @@
     bench_ready = 1'b1;
     case (test_name)
       "workload", "core_reset", "apb_reset", "collisions", "hypotheses", "loop_params", "queue_full",
-      "registers", "peak_window", "crowd_phases": ;
+      "registers", "peak_window", "crowd_phases", "turns": ;
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
         finish_run();
@@ -2330,6 +2498,14 @@
     wait (bench_ready);
     if (test_name == "crowd_phases") begin
       run_crowd_phases();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "turns") begin
+      run_turns();
       finish_run();
     end
   end

@@ -172,30 +172,28 @@
     end
   endtask
 
-  task automatic jump_timers(input int timer[NUM_BANDS]);
-    hold_bands();
-    for (int p = 0; p < NUM_BANDS; p++)
-      if (band_enabled[p])
-        band_write(p, TIMER_PHASE, 32'(timer[p]));
-    release_bands();
-  endtask
-
   // one burst window on every enabled partition, closed in the same clock
   task automatic run_burst();
+    run_burst_on('1);
+  endtask
+
+  // one burst window on each enabled partition of 'partitions'
+  task automatic run_burst_on(input bit [NUM_BANDS-1:0] partitions);
     int     earlier [NUM_BANDS];
-    int     timer  [NUM_BANDS];
     longint deadline;
     bit     waiting;
-    for (int p = 0; p < NUM_BANDS; p++) begin
+    for (int p = 0; p < NUM_BANDS; p++)
       earlier[p] = closes_seen[p];
-      timer[p] = BURST_OFFSET;
-    end
-    jump_timers(timer);
+    hold_bands();
+    for (int p = 0; p < NUM_BANDS; p++)
+      if (band_enabled[p] && partitions[p])
+        band_write(p, TIMER_PHASE, 32'(BURST_OFFSET));
+    release_bands();
     deadline = cycle + 200 + 6 * (longint'(1) << BURST_LOG2) + 6 * 16;
     forever begin
       waiting = 1'b0;
       for (int p = 0; p < NUM_BANDS; p++)
-        if (band_enabled[p] && closes_seen[p] == earlier[p])
+        if (band_enabled[p] && partitions[p] && closes_seen[p] == earlier[p])
           waiting = 1'b1;
       if (!waiting)
         break;
@@ -1007,15 +1005,21 @@
     logic [31:0] count;
     longint      deadline;
     longint      start_cycle;
-    int          timer_shift;
+    int          timer_shift [NUM_BANDS];
     bit          done;
 
     done = 1'b1;
 
-    // the round's timer puts the case's SSB on the index that its cells expect
-    timer_shift = 0;
-    if (round_cells.size() > 0)
-      timer_shift = pss_peak_position(round_cells[0].index) - pss_peak_position(round_cells[0].ssb);
+    // Each partition's timer puts the case's SSB on the index that its first
+    // cell of the round expects, or the round's first cell where it has none.
+    for (int p = 0; p < NUM_BANDS; p++) begin
+      timer_shift[p] = 0;
+      if (round_cells.size() > 0)
+        timer_shift[p] = pss_peak_position(round_cells[0].index) - pss_peak_position(round_cells[0].ssb);
+      for (int k = round_cells.size() - 1; k >= 0; k--)
+        if (round_cells[k].band == p)
+          timer_shift[p] = pss_peak_position(round_cells[k].index) - pss_peak_position(round_cells[k].ssb);
+    end
     hold_bands();
     hold_period = 16;
     hold_phase = 0;
@@ -1025,7 +1029,7 @@
       if (round_thresholds)
         band_write(p, PSS_THRESHOLD, {8'h0, band_pss_threshold[p]});
       noise_power[p] = $pow(10.0, real'(band_noise_cdb[p]) / 1000.0);
-      timer[p] = (timer_of_line(p, start_line) + timer_shift + round_timer_offset + HALF_FRAME) % HALF_FRAME;
+      timer[p] = (timer_of_line(p, start_line) + timer_shift[p] + round_timer_offset + HALF_FRAME) % HALF_FRAME;
 
       // A partition with round_timer_pass set takes its timer 9,600 higher,
       // so that the round runs in the pass up to 16,383 and every detection
