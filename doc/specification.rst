@@ -2017,10 +2017,16 @@ deliberate error that must be seen to fail.
        phases. N timings 9 samples apart at SSB 3, one window per burst,
        each case from a restart over 2N bursts: N = 3 (PCI 165, 31 and
        236) and N = 6 (PCI 165, 12, 31, 421, 236 and 578, two to a NID2).
-       The captures rotate in detection order, each timing is reported
+       The captures rotate in timing order, each timing is reported
        with its own sums at least once in every N bursts, DROPS rises by
        N - 1 a burst, and RECORDED holds timing N - 1, or timing 0 in the
-       burst that captures timing N - 1. SS-RSRP within 0.1 dB of a
+       burst that captures timing N - 1. Timings colliding at several SSB
+       indices: two 8 samples apart at each of the 8 indices over 4
+       bursts, three at each of SSB 1, 2, 5 and 6 over 6 bursts, and nine
+       at SSB 4 in two windows (six, then three) over 18 bursts. At every
+       index each timing is reported exactly once in every N bursts in
+       cyclic timing order, and RECORDED and the rise of DROPS after every
+       window follow a model of the turn rule. SS-RSRP within 0.1 dB of a
        floating-point model.
    * - ``run_loop.sh`` (``loop_tb``)
      - ``loop_slice`` with ``csm_maf``
