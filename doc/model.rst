@@ -237,6 +237,9 @@ peak_early     strong single cells, a weak non-SSB peak 100 samples ahead of a
 noise_only     white noise at 0, 10, 20 and 30 dB of LSB^2
 timings        three cells 9 samples apart (NID2 0, 1 and 2), 20 LSB per RE, in
                white noise at 0 dB of LSB^2
+turns          band 0: PCI 30 and 394 (NID2 0 and 1), band 1: PCI 918, 97 and
+               449 (NID2 0, 1 and 2), each cell 8 samples after the one before,
+               20 LSB per RE, in white noise at 0 dB of LSB^2
 ============== ====================================================================
 
 The generator reads NUM_HYP from ``rtl/csm_pkg.sv``, so the cases must be

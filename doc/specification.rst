@@ -2095,7 +2095,7 @@ partitions, strobe for strobe. Every report word and gain word of the copy
 must then equal its source's, and so must STATUS, SLOT_HWM, DROPS,
 RECORDED and DETECT_COUNT.
 
-The nine runs are selected with ``+test=NAME`` and are listed in the
+The ten runs are selected with ``+test=NAME`` and are listed in the
 following table.
 
 .. list-table::
@@ -2159,8 +2159,8 @@ following table.
        SSB_TOLERANCE 128, has a pair that shares a capture, one of them
        added from the hypotheses case at -7.5 kHz, and a third cell 96
        samples (50 us) later. The pair takes the capture in the first
-       round, the recorded later cell abandons it in the second, and
-       every one of the three is reported. In each round partition 1
+       round, the later cell, next in turn, abandons it in the second,
+       and every one of the three is reported. In each round partition 1
        counts a capture drop, RECORDED holds the dropped timing within 2
        samples, and DROPS[31:16] is 0. The second round scales the lines
        of each RSSI window by 0.93, so that the two RSSI values of every
@@ -2171,8 +2171,8 @@ following table.
        and SSS_THRESHOLD 1.75. In six rounds with a burst each, the
        detection chain model decides every capture, every report is
        checked against it, and each PCI must be reported at least once in
-       every three bursts. DROPS rises by 2 a burst, and RECORDED holds the
-       model's last recorded timing.
+       every three bursts. DROPS rises by 2 a burst, and DROPS and
+       RECORDED equal the model's.
    * - hypotheses
      - Cells at 0, +-3.75 and +-7.5 kHz from the raster point, one on
        each partition at SSB index 4 and one more at index 5 (L = 8), are
@@ -2184,8 +2184,8 @@ following table.
        the case's band 3 is added 185 samples after the cell, at
        SSB_TOLERANCE 255 and a peak window of 120 samples. Its group
        closes after the first capture's RSSI is in and while that capture
-       is still busy, waits, and is taken when the capture frees. Neither
-       group holds a record, so the waiting group never abandons the
+       is still busy, waits, and is taken when the capture frees. Its
+       priority does not exceed the capture's, so it never abandons the
        capture. Both cells are reported, each with a count of 1 and its own
        SS-RSRP and RSSI, and DROPS does not rise. The strobes come at the
        3-clock minimum spacing: two slots of 48 clocks (16 strobes 3 clocks apart)
@@ -2272,8 +2272,8 @@ following table.
        second cell (PCI 190 of the hypotheses case), 6 dB up and one sample
        after partition 0's echo, joins the echo's capture, so that the
        dropped runner-up is not the window's last detection. The same
-       samples are then played again: the earlier peak matches its record
-       and replaces the echo's group, with DROPS 2, RECORDED at PCI 190's
+       samples are then played again: the earlier peak is next in turn
+       after the echo's served timing and replaces the echo's group, with DROPS 2, RECORDED at PCI 190's
        timing, and PCI 264 reported at the earlier peak's level. Every
        partition is then restarted at FREQUENCY 0 for the sss_edge case.
        Its cell on each band (NID1 a) has a partner NID1 b whose SSS
@@ -2283,6 +2283,19 @@ following table.
        range, so that a's exact metric is 0.15% above b's. The model must
        show both sums beyond 32776 in magnitude, and every partition must
        resolve a with its RSRP and RSSI.
+   * - turns
+     - Timings that collide in every burst at several SSB indices, from
+       the turns case. Partition 0 holds PCI 30 and 394 (NID2 0 and 1) at
+       all 8 SSB indices (L = 8, SSB_TOLERANCE 11, PSS_THRESHOLD 40), and
+       partition 1 PCI 918, 97 and 449 (NID2 0, 1 and 2) at SSB indices 0
+       to 3 (L = 4, SSB_TOLERANCE 19, PSS_THRESHOLD 24), each cell 8
+       samples after the one before, 20 LSB per RE in noise of 1 LSB, and
+       SSS_THRESHOLD 1.75. The case's SSB 0 is played once at every index
+       of a half-frame, and a burst closes it: 4 bursts on partition 0 and
+       8 on partition 1. The detection chain model decides every capture.
+       In half-frame h each partition must report cell h mod N at every
+       index, once and with its own sums, DROPS must rise by N - 1 at
+       every index, and RECORDED must equal the model's.
 
 SS-RSRP, alone or summed, must equal the model's integer SSS path exactly,
 and must be within 0.05 dB of the double-precision model (Section 3.7). The
@@ -2292,7 +2305,7 @@ search holds at -32768. RSSI, alone or summed, must equal the model's
 exactly. All other results (burst power, gain words, PCIs, counts, report
 words) must match the model exactly.
 
-A tenth run, crowd_phases, plays queue_full's crowd round at every phase
+An eleventh run, crowd_phases, plays queue_full's crowd round at every phase
 of band 2's NCO, 0 to 1,008 strobes in steps of 16, each round reported by
 the burst after it. It takes about 4,250,000 cycles, beyond the aim of
 40 s, so it is not one of the sign-off runs. ``tb/unit/run_crowd.sh`` runs
