@@ -88,17 +88,19 @@ The findings of the architecture review are given in the following table.
      - collisions run (cells 2 samples apart, a shared pair and a cell
        96 samples (50 us) later captured in turn over two rounds in one
        burst, two cells with the same NID2, three cells 9 samples apart
-       over six bursts), SSS unit bench (pre-emption in each capture
-       phase, 96-sample pair over three bursts, three timings over six
-       bursts, six timings over twelve bursts)
-     - passes for two, three and six timings: collisions run (96-sample
-       pair, timings case with PCI 165, 31 and 236 each reported once in
-       every three bursts) and the SSS unit bench (96-sample pair over
-       three bursts, three timings over six bursts, six timings over
-       twelve bursts). Seven timings need more than one window in a burst
-       and are not simulated. Records left by earlier drops can change the
-       order of the turn in the first N bursts after enable; each unit
-       bench case starts from an enable.
+       over six bursts), turns run (two timings at each of 8 SSB indices
+       over 4 bursts, three at each of 4 indices over 8 bursts), SSS unit
+       bench (pre-emption in each capture phase, 96-sample pair over three
+       bursts, three and six timings at one index, two at each of 8
+       indices, three at each of 4 indices, nine at one index in two
+       windows over 18 bursts)
+     - passes: collisions and turns runs (band-signoff-14) and the SSS
+       unit bench (3,453 checks). The turns run and the unit bench's
+       scenes at several indices and of nine timings fail on the RTL of
+       72b4b46, which served the first timing at every index in every
+       burst (turns-tests-1). A served timing that moves by more than 4
+       samples between bursts counts as a new timing, and the 14-bit
+       timer's wrap is not simulated within one index.
    * - Cells sharing a capture get the same SS-RSRP
      - Cells at -80 and -90 dBm share a capture. RSRP taken as the power
        of the 127 SSS subcarriers is their sum, so the weaker cell reads
