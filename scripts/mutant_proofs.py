@@ -25,7 +25,8 @@ TIME_LIMIT_S = 3600
 #
 # Miter: the gold module against a copy with the 'gate' edits (by default
 # the mutant's own), both with the 'both' edits. 'free' names registers
-# that the mutant legitimately makes differ; they are left unmatched, so
+# that the mutant legitimately makes differ, and the wires formed from
+# them alone; they are left unmatched, so
 # the proof holds the module's outputs and every other signal equal. 'cut'
 # names SRAM wrappers whose read data become free inputs shared by both
 # copies, as sign-off's own proof cuts instances out.
@@ -80,7 +81,8 @@ SURVIVORS = [
                          "((square_input > 23'h400000) ? 23'h400000 : square_input)")],
                "gate": [("rtl/history_ctrl.sv", 472, "square_magnitude(step_magnitude)",
                          "23'(((square_input > 23'h400000) ? 23'h400000 : square_input) + 23'h100000)")],
-               "free": ["square_value", "energy_delta"],
+               "free": ["square_value", "energy_delta", "delta_high", "energy_low_sum", "energy_high_sum",
+                        "energy_high_carry"],
                "cut": {"csm_sram_64x64": "read_data"}}},
 
     # The sine table is read at an even index in every reachable state, so
