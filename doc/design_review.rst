@@ -448,8 +448,10 @@ are given in the following table.
        capture's RSSI and waits for it; both cells must be reported and
        DROPS must not rise.
      - hypotheses run; band-signoff-13
-     - passes: the mutant fails the hypotheses run (7 errors) and is
-       caught in band-signoff-13, which reads 25 of 30 for the tool row
+     - passes: the mutant fails the hypotheses run (7 errors) on the
+       intake of d57b542, where band-signoff-13 caught it, and on the
+       turn intake, with the comparison of sss_detector's pre-emption
+       held at 1 in a scratch copy (band-signoff-14 did not draw it)
    * - Pin swaps left open nets after a setup round
      - The reroute after a repair took only the nets of added, resized or
        moved cells, so a net that a pin swap moved between the inputs of
@@ -459,4 +461,4 @@ are given in the following table.
        of a cell that kept its master and place.
      - lvs and parasitics checks of sign-off; a swapped nand2 on the hold
        database of band-route-12 (relayout-1)
-     - passes: band-signoff-13 and top-signoff-16 lvs and parasitics
+     - passes: band-signoff-14 and top-signoff-17 lvs and parasitics

@@ -2353,12 +2353,13 @@ are listed in the following table.
        bench holds test_mode at 0, and the scan flush simulation holds
        both resets inactive.
 
-The nine runs simulate about 1,724,000 ``clk_core`` cycles in all, of
-which queue_full takes 701,000. Sign-off's bench check timed them at 81.7 s
-for the partition and 70.4 s for the top (band-signoff-13 and
-top-signoff-16, the partition's beside a layout run), over the aim of 40 s
-for all runs together, which gate-level simulation and mutation testing
-need because they repeat the runs many times. Clock gating of the data
+The ten runs simulate about 3,009,000 ``clk_core`` cycles in all, of
+which turns takes 1,284,000 and queue_full 701,000. Sign-off's bench check
+timed them at 60.7 s for the partition and 110.8 s for the top
+(band-signoff-14 and top-signoff-17, each beside another layout or check
+run), over the aim of 40 s for all runs together, which gate-level
+simulation and mutation testing need because they repeat the runs many
+times. Clock gating of the data
 stages of ``csm_maf`` (Multiply-Add) keeps the eight units from evaluating
 both stages in every cycle while they idle. A run's time follows its cycle
 count, and workload's timer pass on partition 1 adds no cycles.

@@ -1134,6 +1134,83 @@ it differs from the RTL commit.
      - n/a
      - d57b542 (flow 3e9d38d)
      - no
+   * - turns-tests-1
+     - tests of the turn intake on the RTL of 72b4b46: the turns run (116 errors) and the SSS unit bench's new scenes (410 checks) fail; all pass on the new RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3fba434 (benches a54b365)
+     - no
+   * - band-route-14
+     - partition to GDS in a fresh clone (relayout-2); a first run at 3fba434 was stopped at the tree stage, where the turn read -0.250 ns
+     - +0.100
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 54.78% (band-signoff-14)
+     - 65,764
+     - 63cf857
+     - no
+   * - top-route-14
+     - top to GDS on band-route-14 (relayout-2)
+     - +0.083
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 85.09% (top-signoff-17)
+     - 49,424
+     - 63cf857
+     - no
+   * - band-signoff-14
+     - sign-off on band-route-14, OPEN on mutants (tool row, 25 of 30)
+     - +0.382
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - see project-checks-16
+     - 50,292 logic cells
+     - 63cf857 (checkout f3bacf2)
+     - no
+   * - top-signoff-17
+     - sign-off on top-route-14, OPEN on levels alone
+     - +0.507
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - see project-checks-16
+     - 36,983 logic cells
+     - 63cf857 (checkout 9000c20)
+     - no
+   * - project-checks-16
+     - PC_STAGE
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 63cf857 (checkout 9000c20)
+     - no
+   * - handoff-check-5
+     - hand-off views of relayout-2 read back: LEF, GDS, SDC pass; top Liberty 424 and 142 faults, partition slow view 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 63cf857 (checkout 9000c20)
+     - no
 
 
 Records
@@ -1241,9 +1318,16 @@ Each run that decided something has a short record, listed below.
    * - `relayout_1.rst <relayout_1.rst>`_
      - Both levels laid out again with the mended RTL, the pin-swap opens
        and their mend
+   * - `turns_tests_1.rst <turns_tests_1.rst>`_
+     - Colliding timings served in turn at every SSB index, and the tests
+       that fail on the old intake
+   * - `relayout_2.rst <relayout_2.rst>`_
+     - Both levels laid out again with the turn intake and the split
+       energy sum
 
-The sign-off logs of the last runs, those of relayout-1, are excerpted
-in ``band_signoff_13.txt`` and ``top_signoff_16.txt`` (earlier
+The sign-off logs of the last runs, those of relayout-2, are excerpted
+in ``band_signoff_14.txt`` and ``top_signoff_17.txt`` (earlier
+``band_signoff_13.txt`` and ``top_signoff_16.txt`` of relayout-1,
 ``band_signoff_12.txt`` and ``top_signoff_15.txt`` of release 1.0,
 ``band_signoff_11.txt``, ``top_signoff_14.txt``, ``band_signoff_10.txt``,
 ``top_signoff_13.txt``, ``band_signoff_9.txt``,
@@ -1254,11 +1338,11 @@ in ``band_signoff_13.txt`` and ``top_signoff_16.txt`` (earlier
 ``band_signoff_6.txt``, ``top_signoff_6.txt``, ``band_signoff_5.txt``,
 ``top_signoff_5.txt``, ``band_signoff_4.txt``, ``band_signoff_2.txt`` and
 ``top_signoff_1.txt``), and flat timing across the levels in
-``flat_timing_11.txt`` (earlier ``flat_timing_10.txt`` to
+``flat_timing_12.txt`` (earlier ``flat_timing_11.txt`` to
 ``flat_timing_1.txt``); the project checks on the last runs are in
-``project_checks_15.txt`` (earlier ``project_checks_14.txt`` to
+``project_checks_16.txt`` (earlier ``project_checks_15.txt`` to
 ``project_checks_9.txt``); the mutants of the current RTL and bench are
-in ``band_signoff_13.txt`` and ``top_signoff_16.txt``, those of release
+in ``band_signoff_14.txt`` and ``top_signoff_17.txt``, those of release
 1.0's RTL in ``band_mutants_12.txt`` and ``band_mutants_13.txt`` (workload's timer
 pass), earlier ``band_signoff_11.txt``, ``top_signoff_14.txt`` and, for the
 bit-exact SSS bench, band-mutants-11 (figures in ``runs/clock_flow_1.rst``),
@@ -1267,15 +1351,15 @@ and before them ``band_mutants_10.txt`` and ``top_mutants_1.txt`` (earlier
 are in ``band_size_1.txt`` and ``top_size_1.txt``; the SRAM lead windows are in
 ``sram_lead_2.txt`` (earlier ``sram_lead_1.txt``); the guide RC estimate on the
 rebuilt layouts is in ``rc_estimate_2.txt``; the hand-off read-back of the rebuilt
-layouts is in ``handoff_check_4.txt`` (earlier ``handoff_check_3.txt`` and ``handoff_check_2.txt``),
+layouts is in ``handoff_check_5.txt`` (earlier ``handoff_check_4.txt``, ``handoff_check_3.txt`` and ``handoff_check_2.txt``),
 the top's electrical check on the workspace build in ``top_electrical_1.txt``
 and the top view's port-slew trial in ``liberty_slew_trial_1.txt``; placement excerpts are in ``band_place_5.txt``
 and ``top_place_6.txt`` (written by ``scripts/run_excerpt.sh``), earlier
 ones in ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made
 with ``--record`` write their figures to ``signoff.csv``, one row per
 level and figure, so that it holds the last recorded run of each level
-(now band-signoff-13 and top-signoff-16). The pictures of the finished layouts are ``csm_band_final.png``
-(band-route-13) and ``liard_csm_final.png`` (top-route-13), and of the
+(now band-signoff-14 and top-signoff-17). The pictures of the finished layouts are ``csm_band_final.png``
+(band-route-14) and ``liard_csm_final.png`` (top-route-14), and of the
 placements ``csm_band_placed.png`` (band-route-5) and
 ``liard_csm_placed.png`` (top-route-5). In the pictures, registers are red, loop-slice
 registers purple, buffers and inverters orange, other logic grey, SRAMs
