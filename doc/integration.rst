@@ -498,11 +498,6 @@ its figure.
        its netlist and SPEF, until this is closed. The partition's slow
        view misses at cfg_req setup by 0.036 ns, optimistic; its fast
        view meets the bound.
-   * - Flat timing with the installed kit's Liberty
-     - Setup misses by 0.225 ns at the slow corner inside the partition
-       (history_ctrl's energy sum, flat-timing-11), where sign-off's
-       Liberty revision gives +0.188 ns. A chip timed with the newer cell
-       Liberty sees this path fail until the partition is laid out again.
    * - Pre-route RC against extraction
      - Not met at either level. It concerns the next block's flow, not
        the views, which come from extraction.
@@ -589,7 +584,7 @@ one capacitance per um for each layer can (``runs/rc_bound_1.rst``).
 were fitted on band-signoff-2, where the worst path drifted 0.32 ns from
 placement and 0.28 ns from the tree to sign-off, and are given in the
 following table. Their drift on the final runs is in the README
-(``scripts/wns_drift.py`` on band-route-13 and top-route-13).
+(``scripts/wns_drift.py`` on band-route-14 and top-route-14).
 
 .. list-table::
    :header-rows: 1

@@ -47,8 +47,8 @@ with no violation. The
 cause was not traced. At the tree stage u_slice1's first clock gate lags
 the register mean by 0.240 ns, which the top's setup rounds absorb.
 
-The partition ran alone to its abstract, then its sign-off beside the
-top's flow; the top's sign-off ran beside a CI run and the hand-off
+The partition ran to its abstract beside bench and unit-bench runs of up
+to six processes, then its sign-off beside the top's flow; the top's sign-off ran beside a CI run and the hand-off
 build, and the project checks after it, each with 8 threads.
 
 
@@ -96,7 +96,16 @@ Hand-off read-back (``runs/handoff_check_5.txt``)::
     handoff_compare: liard_csm slow Liberty view: 424 faults: FAIL
     handoff_compare: liard_csm fast Liberty view: 142 faults: FAIL
 
-PROJECT_CHECK_LINES
+Project checks (``runs/project_checks_16.txt``, ``runs/flat_timing_12.txt``)::
+
+    func   slow      0.083      0.000     0.227      0.000     1.341     0.298      0
+    func   fast      3.550      0.000     0.061      0.000     3.550     0.071      0
+    flat_timing: PASS
+    R all       6140   18.1%  +42.9%  -12.5% +202.8% +359.5%  FAIL
+    C all       6140   45.4%   +2.0%  -24.8%  +44.2% +100.6%  FAIL
+    R all       6315   11.1%  +77.8%  -10.0% +282.9% +415.2%  FAIL
+    C all       6315   35.9%   -8.1%  -32.9%  +43.0% +270.5%  FAIL
+    13 passed, 2 failed: rc_correlation_csm_band rc_correlation_liard_csm
 
 
 Results
@@ -120,7 +129,7 @@ table.
      - +0.507, +0.088
    * - Flat setup, hold (ns), kit Liberty
      - -0.225, +0.048
-     - FLAT_FIGURES
+     - +0.083, +0.061
    * - Placed cells, partition and top
      - 64,846 and 49,513
      - 65,764 and 49,424
@@ -150,7 +159,7 @@ table.
      - 98.48%, 96.96%
    * - Project checks passed
      - 12 of 15
-     - PC_FIGURES
+     - 13 of 15
    * - Liberty faults, top slow and fast, partition
      - 409 and 31, none
      - 424 and 142, 1 (slow)
@@ -159,4 +168,21 @@ table.
 Failed or Unchecked
 ===================
 
-FAILED_TEXT
+Neither level is signed off: the partition's mutants check is a tool row
+(sign-off's proof of input_power's square_tag[0] did not end under its CPU
+limit again), and the top's levels check follows it. The RC correlation
+misses at both levels (R 18.1% and 11.1%, C 45.4% and 35.9% within 10%),
+and both stand in ``signoff/pending``. The top's Liberty views miss their
+0.030 ns bound at 424 and 142 port checks, and the partition's slow view
+now misses at one, cfg_req setup by 0.036 ns, where relayout-1's met it;
+the cause of that one was not traced. The bench time is over its 40 s
+aim, and both sign-off runs timed it beside other jobs. The top's eco
+stage and its clock skew grew, untraced. The SRAM clock leads were not
+derived again. The levels were run as separate make targets and sign-off
+commands in one fresh clone, not as one ``make -j 2 signoff``, and the
+clone was moved to later commits between the steps. Those commits touch
+no input of the partition's stages; the one input of the top's that
+changed, ``design.json``, changed before the top's run that was kept, so
+every stage's inputs are those of commit 9000c20. ``signoff run --release`` was not run.
+CI at commit 9000c20 passed 18 of 18 steps in 1,729 s; at e8b5376 it had
+failed the mutant proofs, which commit 9000c20 mends.

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 turns-tests-1: Colliding Timings at Several SSB Indices
-=====================================================
+=======================================================
 
 .. sectnum::
    :suffix: .
