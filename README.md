@@ -124,9 +124,9 @@ Each item stands with its figure in `signoff/pending`, where the sign-off comman
 - Partition utilization is 54.78% at sign-off with every register kept apart, above the 52% that the outline was sized
   for. The partition holds about 50,300 logic cells against the 18,000 estimate (the kit has no full-adder cell and
   every flop has a reset pin).
-- The top's clock skew reads 1.080 ns in top-signoff-17 (0.826 ns before) and its eco stage took 1,891 s, against
-  707 s before; neither was traced. One top clock gate, u_slice1's first stage, lags the register mean by 0.240 ns at
-  the tree stage.
+- The top's clock skew reads 1.080 ns in top-signoff-17, and its eco stage took 1,891 s; both are larger than in the
+  layout before (`runs/relayout_2.rst`), and neither was traced. One top clock gate, u_slice1's first stage, lags the
+  register mean by 0.240 ns at the tree stage.
 - The SRAM clock leads were last derived on band-route-10 and top-route-11 (sram-lead-2), not on relayout-2.
 - The turn rule is not simulated across the 14-bit timer's wrap within one SSB index, and a served timing that moves
   by more than 4 samples between bursts counts as a new timing.
