@@ -538,8 +538,8 @@
   // the other bands' cells are each expected in every burst.
   // The newest recorded drop of each round is at 'recorded_timing'.
   // With 'in_turn' the group at the earliest timing (cells within 4 samples
-  // of it) takes the capture in the first round, since no record exists
-  // yet, and the recorded later group abandons it in the second. Both
+  // of it) takes the capture in the first round, since nothing is served
+  // yet, and the later group, next in turn, abandons it in the second. Both
   // rounds then report in one burst, so every other cell's sums are of two
   // detections. The second round scales their RSSI windows by 0.93, so that
   // the two RSSI values of each sum differ.
@@ -718,8 +718,8 @@
     reader_on = 1'b1;
     start_bands(64, 1'b1);
 
-    // One timing, two hypotheses: the other hypothesis is recorded and taken
-    // next. With one hypothesis the two cells share the capture instead.
+    // One timing, two hypotheses: the other hypothesis is dropped and taken
+    // in its turn. With one hypothesis the two cells share the capture instead.
     if (nearest_hypothesis(mix_frequency) != nearest_hypothesis(base_frequency)) begin
       collision_rounds(1, 1, pss_peak_position(0), pss_peak_position(0), 1'b0);
       drain_reports(2000);
@@ -976,9 +976,9 @@
   // PCI 327 of band 3 is added to partition 2, 185 samples after PCI 260,
   // at SSB_TOLERANCE 255 and a peak window of 120 samples. Its group closes
   // once the first capture's RSSI is in, about 269 samples after that peak,
-  // and while the capture is still busy, until about 455. Neither group
-  // holds a record, so the later one must wait and be taken when the
-  // capture frees, and not abandon it. The long window lets the second
+  // and while the capture is still busy, until about 455. The later
+  // group's priority does not exceed the capture's, so it must wait and be
+  // taken when the capture frees, and not abandon it. The long window lets the second
   // cell come early, which keeps the round short.
   localparam int WAITING_BAND   = 2;
   localparam int WAITING_FROM   = 3;

@@ -859,9 +859,10 @@ module sss_tb;
 
   int drops_expected [3] = '{0, 0, 0};
 
-  // pre-emption: a recorded group abandons a capture held by an unrecorded
-  // one. Per SSB, the recorded cell B, the cell A whose capture it abandons,
-  // and a decoy C that makes B dropped and recorded one burst before.
+  // pre-emption: a group with the larger turn abandons a capture held by a
+  // group with a smaller one. Per SSB, the cell B, the cell A whose capture
+  // it abandons, and a decoy C that is served one burst before, so that B's
+  // turn after C exceeds A's.
   // Measured from A's peak, A's capture copies at 275 to 284, runs its FFT
   // at 284 to 361 and its search at 361 to 451, and B's group closes a few
   // clocks after its delivery.
@@ -1057,7 +1058,7 @@ module sss_tb;
     add_cell(frame[1] + ssb_peak(4), STRONG, centre_hz, 83, 0);
     add_cell(frame[1] + ssb_peak(4) + 2, STRONG / 1.4125, centre_hz, 104, 1);
 
-    // half frames 2 and 3 (burst 1): repeated cell, collision with records
+    // half frames 2 and 3 (burst 1): repeated cell, collision with a served timing
     for (int repeat_frame = 1; repeat_frame < 3; repeat_frame++) begin
       add_cell(frame[repeat_frame] + ssb_peak(0), STRONG, centre_hz, 17, 0);
       add_cell(frame[repeat_frame] + ssb_peak(6) - 2, STRONG, centre_hz, 40, 0);
