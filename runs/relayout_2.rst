@@ -184,5 +184,6 @@ clone was moved to later commits between the steps. Those commits touch
 no input of the partition's stages; the one input of the top's that
 changed, ``design.json``, changed before the top's run that was kept, so
 every stage's inputs are those of commit 9000c20. ``signoff run --release`` was not run.
-CI at commit 9000c20 passed 18 of 18 steps in 1,729 s; at e8b5376 it had
-failed the mutant proofs, which commit 9000c20 mends.
+CI passed 18 of 18 steps at commit 9000c20 (1,729 s) and at e8c890a
+(1,499 s); at e8b5376 it had failed the mutant proofs, which commit
+9000c20 mends.

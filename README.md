@@ -70,7 +70,7 @@ The results of relayout-2 are given in the following table.
 | Top sign-off, top-signoff-17 | SIGNOFF OPEN: 29 passed; open: levels |
 | Project checks, project-checks-16 | 13 of 15; rc_correlation fails at both levels; flat timing, and the scan flush and reset simulation of both final netlists after their self-tests, pass |
 | `make handoff-check`, handoff-check-5 | self-test catches every planted fault; LEF, GDS and SDC pass at both levels; the partition's fast view is within 0.030 ns and its slow view misses at one port check (cfg_req setup, 0.036 ns); the top's Liberty views miss at 424 port checks at slow and 142 at fast |
-| CI | `.ci/run` with an empty HOME in a fresh clone of commit 9000c20: 18 of 18 steps in 1,729 s |
+| CI | `.ci/run` with an empty HOME in fresh clones: 18 of 18 steps at commit 9000c20 (1,729 s, beside the top's sign-off) and at commit e8c890a (1,499 s, alone); later commits change only documents and comments |
 
 ### Done
 
@@ -113,7 +113,7 @@ Each item stands with its figure in `signoff/pending`, where the sign-off comman
   C 39.9% and 36.4% (`runs/rc_bound_1.rst`); the estimate from the global route's guides, R 76.7% and 76.3%, C 60.9%
   and 51.0% (rc-estimate-2). The placement estimate follows a Steiner tree while the routed net detours and changes
   layers, and extracted C follows each wire's neighbours.
-- CI took 1,729 s at commit 9000c20, beside the top's layout run, against the 20-minute aim.
+- CI took 1,499 s at commit e8c890a on an idle machine, against the 20-minute aim.
 - The top's Liberty views differ from the flat top by more than the 0.030 ns bound at 424 port checks at the slow corner
   and 142 at the fast corner, up to 0.141 ns in setup and 0.387 ns in hold per port group, both on the APB ports, and
   the partition's slow view at one check, cfg_req setup by 0.036 ns (handoff-check-5). The views' scalar arcs are
