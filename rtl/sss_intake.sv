@@ -9,12 +9,13 @@
 // place is free. Members are kept in descending order of PSS metric, a
 // joining member going behind every member of equal metric.
 //
-// Each SSB index keeps the timing and hypothesis of the last group whose
-// capture ran to its end there. A detection's turn at its index is that
-// timing and hypothesis less its own, as one 17-bit number modulo 2^17
-// with the hypothesis in the low bits, so the timing next after the served
-// one has the largest turn. A detection within 4 samples of the served
-// timing with its hypothesis, or at an index with none served, has turn 0.
+// Each SSB index keeps the hypothesis, latest timing and timing span of the
+// last group whose capture ran to its end there. A detection's turn at its
+// index is that timing and hypothesis less its own, as one 17-bit number
+// modulo 2^17 with the hypothesis in the low bits, so the timing next after
+// the served group has the largest turn. A detection with the served
+// hypothesis and a timing within 4 samples of every timing of the served
+// group, or at an index with none served, has turn 0.
 // A group's priority is the largest turn of its members. A detection whose
 // turn exceeds the gathering group's priority at the group's SSB index
 // replaces the group. It also opens a group while the capture is held by a
@@ -148,6 +149,7 @@ module sss_intake
   // a group.
   logic [15:0] anchor_index;
   logic [13:0] anchor_timer;
+  logic [13:0] latest_timer;
   logic        anchor_moved;
   logic [15:0] anchor_distance;
   logic [15:0] previous_distance;
@@ -171,7 +173,10 @@ module sss_intake
   // The turn of a detection is formed while it waits in the lookup
   // register. It is formed against every SSB index's served timing and
   // then selected, since the SSB index comes late from the position lookup.
+  // The served timing is the group's latest, and the limit is 4 less the
+  // group's span, so a near timing lies within 4 samples of all members.
   logic [13:0]            served_timer [SSB_INDICES];
+  logic [2:0]             served_limit [SSB_INDICES];
   logic [2:0]             served_hyp [SSB_INDICES];
   logic [SSB_INDICES-1:0] served_valid;
   logic [16:0]            index_turn [SSB_INDICES];
@@ -183,7 +188,7 @@ module sss_intake
     logic        near;
     assign distance          = peak_timer - served_timer[index];
     assign near              = (lookup_hyp == served_hyp[index])
-                             && ((distance <= 14'd4) || (distance >= 14'h3FFC));
+                             && ((distance <= 14'(served_limit[index])) || (distance >= 14'h3FFC));
     assign index_turn[index] = (served_valid[index] && !near)
                              ? {served_timer[index], served_hyp[index]} - {peak_timer, lookup_hyp}
                              : 17'd0;
@@ -367,12 +372,16 @@ module sss_intake
       anchor_index <= incoming_index;
       anchor_timer <= incoming_timer;
       anchor_ssb   <= incoming_ssb;
+      latest_timer <= incoming_timer;
       group_hyp    <= incoming_hyp;
       offset_low   <= 4'sd0;
       offset_high  <= 4'sd0;
     end else if (joins) begin
       offset_low  <= span_low;
       offset_high <= span_high;
+      if (offset > offset_high) begin
+        latest_timer <= incoming_timer;
+      end
     end
   end
 
@@ -467,6 +476,8 @@ module sss_intake
   // The anchor of the group in the capture is kept from its take. An
   // abandoned group's record waits for a clock with no other record write.
   logic [13:0] held_timer;
+  logic [13:0] held_latest;
+  logic [2:0]  held_limit;
   logic [2:0]  held_ssb;
   logic [2:0]  held_hyp;
   logic [13:0] abandon_timer;
@@ -477,9 +488,11 @@ module sss_intake
 
   always_ff @(posedge clk) begin
     if (group_take) begin
-      held_timer <= anchor_timer;
-      held_ssb   <= anchor_ssb;
-      held_hyp   <= group_hyp;
+      held_timer  <= anchor_timer;
+      held_latest <= latest_timer;
+      held_limit  <= 3'(4'sd4 - (offset_high - offset_low));
+      held_ssb    <= anchor_ssb;
+      held_hyp    <= group_hyp;
     end
     if (group_take && (abandon_count != 3'd0)) begin
       abandon_timer <= held_timer;
@@ -553,7 +566,8 @@ module sss_intake
 
   always_ff @(posedge clk) begin
     if (capture_done) begin
-      served_timer[held_ssb] <= held_timer;
+      served_timer[held_ssb] <= held_latest;
+      served_limit[held_ssb] <= held_limit;
       served_hyp[held_ssb]   <= held_hyp;
     end
   end

@@ -465,6 +465,7 @@
     int         offsets[$];
     int         anchor;
     int         anchor_timer;
+    int         latest_timer;
     int         ssb;
     int         hypothesis;
     int         low;
@@ -474,10 +475,12 @@
     int         abandoned;
   } group_t;
 
-  // last capture that ran to its end at an SSB index
+  // last capture that ran to its end at an SSB index: its latest timing,
+  // 4 less its timing span, and its hypothesis
   typedef struct {
     bit valid;
     int timer;
+    int limit;
     int hypothesis;
   } served_t;
 
@@ -505,7 +508,7 @@
 
   function automatic void chain_reset(input int p);
     for (int index = 0; index < 8; index++)
-      chain_served[p][index] = '{1'b0, 0, 0};
+      chain_served[p][index] = '{1'b0, 0, 0, 0};
     chain_recorded[p] = '{1'b0, 0, 0, 0};
     chain_drops[p] = 0;
     chain_resume[p] = 0;
@@ -625,8 +628,8 @@
 
   // Turn of a detection at its SSB index: the served timing and hypothesis
   // less its own, as one 17-bit number with the hypothesis in the low 3
-  // bits. A timing within 4 samples of the served one with its hypothesis,
-  // or an index with none served, has turn 0.
+  // bits. A timing within 4 samples of every timing of the served group
+  // with its hypothesis, or an index with none served, has turn 0.
   function automatic int chain_turn(input int p, input detection_t detection);
     served_t     served;
     logic [13:0] distance;
@@ -635,7 +638,7 @@
     distance = 14'(detection.timer - served.timer);
     if (!served.valid)
       return 0;
-    if (served.hypothesis == detection.hypothesis && (distance <= 14'd4 || distance >= 14'h3FFC))
+    if (served.hypothesis == detection.hypothesis && (distance <= 14'(served.limit) || distance >= 14'h3FFC))
       return 0;
     turn = 17'(8 * served.timer + served.hypothesis) - 17'(8 * detection.timer + detection.hypothesis);
     return int'(turn);
@@ -656,6 +659,7 @@
     group.offsets = '{0};
     group.anchor = detection.index;
     group.anchor_timer = detection.timer;
+    group.latest_timer = detection.timer;
     group.ssb = detection.ssb;
     group.hypothesis = detection.hypothesis;
     group.low = 0;
@@ -702,7 +706,9 @@
       free = member_due(chain_capture[p], chain_capture[p].members.size() - 1) + 4;
       if (t >= free) begin
         chain_busy[p] = 1'b0;
-        chain_served[p][chain_capture[p].ssb] = '{1'b1, chain_capture[p].anchor_timer, chain_capture[p].hypothesis};
+        chain_served[p][chain_capture[p].ssb] = '{1'b1, chain_capture[p].latest_timer,
+                                                  4 - (chain_capture[p].high - chain_capture[p].low),
+                                                  chain_capture[p].hypothesis};
       end
     end
     if (!chain_busy[p] && chain_waiting[p]) begin
@@ -774,6 +780,8 @@
                   rank++;
               group.members.insert(rank, window[k]);
               group.offsets.insert(rank, offset);
+              if (offset > group.high)
+                group.latest_timer = window[k].timer;
               group.low = low;
               group.high = high;
               if (turn > group.largest_turn)
