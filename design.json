@@ -97,7 +97,8 @@
       "+test=queue_full",
       "+test=registers",
       "+test=peak_window",
-      "+test=turns"
+      "+test=turns",
+      "+test=beside"
     ],
     "timescale": "1ns/1ps"
   },

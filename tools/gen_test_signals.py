@@ -469,6 +469,24 @@ def build_cases(num_hyp):
         band(750_000, 36.0, []),
         band(-3_050_000, 36.0, []),
     ]
+
+    # Three clean cells at one SSB position in noise of 1 LSB, the outer two
+    # more than 4 samples apart, so that the middle one (NID2 0), which
+    # arrives first, shares a capture with one of them and not the other.
+    # Band 0 peaks 0, 3 and 7 samples after the position, band 1 (played at
+    # SSB index 3) 0, 4 and 5. Every RE is 20 LSB, since at 40 LSB the
+    # back-off falls below its limit.
+    power = 10.0 * np.log10(240 * 20.0 ** 2)
+    cases["beside"] = [
+        band(3_300_000, 0.0, [cell(539, 0, power, 0, 0),
+                              cell(897, 0, power, 0, 3 * DECIMATION),
+                              cell(85, 0, power, 0, 7 * DECIMATION)]),
+        band(-5_000_000, 0.0, [cell(595, 0, power, 0, 0),
+                               cell(306, 0, power, 0, 4 * DECIMATION),
+                               cell(818, 0, power, 0, 5 * DECIMATION)]),
+        band(750_000, 36.0, []),
+        band(-3_050_000, 36.0, []),
+    ]
     return cases
 
 
