@@ -909,6 +909,128 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // beside: a timing within 4 samples of a shared capture served in turn
+  // --------------------------------------------------------------------------
+
+  // Partition 0 holds PCI 539, 897 and 85 with their peaks at timer 411, 414
+  // and 418 (SSB index 0), partition 1 PCI 595, 306 and 818 at 3154, 3158
+  // and 3159 (the case's SSB 0 played at index 3). The middle timing has
+  // NID2 0, so it arrives first and opens the group, one outer timing joins
+  // it, and the other cannot, since the outer two are more than 4 samples
+  // apart. The detection chain decides every capture. Each PCI must be
+  // reported, with a count of 1, at least once in every 3 bursts, and each
+  // burst drops at least one detection.
+  localparam int BESIDE_PARTITIONS = 2;
+  localparam int BESIDE_BURSTS     = 6;
+
+  task automatic run_beside();
+    int          tolerance [BESIDE_PARTITIONS] = '{10, 8};
+    logic [23:0] threshold [BESIDE_PARTITIONS] = '{24'h43D000, 24'h43C000};
+    int          index [BESIDE_PARTITIONS] = '{0, 3};
+    int          pcis [BESIDE_PARTITIONS][$];
+    int          drops_base [BESIDE_PARTITIONS];
+    int          drops_before [BESIDE_PARTITIONS];
+    int          first_word [BESIDE_PARTITIONS];
+    bit          reported [BESIDE_PARTITIONS][BESIDE_BURSTS][3];
+    logic [31:0] data;
+    logic [31:0] head;
+    string       what;
+    bit          seen;
+    int          reports;
+
+    load_case("beside");
+    for (int p = 0; p < BESIDE_PARTITIONS; p++) begin
+      for (int c = 0; c < case_cells; c++)
+        if (cell_band[c] == p)
+          pcis[p].push_back(cell_pci[c]);
+      if (pcis[p].size() != 3)
+        fail($sformatf("bench: beside case has %0d cells on band %0d, expected 3", pcis[p].size(), p));
+    end
+
+    // SSB_TOLERANCE 10 and 8, L = 4. Partition 0 detects at PSS_THRESHOLD
+    // 26. The three PSS symbols of partition 1 share one window's energy,
+    // which leaves two of its peaks below 39 times it, so partition 1
+    // detects at 24, as in the turns case.
+    for (int p = 0; p < BESIDE_PARTITIONS; p++) begin
+      band_l8[p] = 1'b0;
+      band_pss_threshold[p] = threshold[p];
+    end
+    reader_on = 1'b1;
+    start_bands(64, 1'b0);
+    hold_bands();
+    for (int p = 0; p < BESIDE_PARTITIONS; p++) begin
+      band_write(p, SSB_TOLERANCE, 32'(tolerance[p]));
+      band_write(p, SSS_THRESHOLD, {8'h0, SSS_THRESHOLD_RESET});
+    end
+    release_bands();
+    for (int p = 0; p < BESIDE_PARTITIONS; p++) begin
+      reg_write(band_address(p, DROPS), 32'h0);
+      drops_base[p] = chain_drops[p];
+      drops_before[p] = 0;
+    end
+
+    round_chain_decides = 1'b1;
+    for (int burst = 0; burst < BESIDE_BURSTS; burst++) begin
+      note($sformatf("beside burst %0d", burst));
+      round_cells_from_case(8'h01);
+      foreach (round_cells[k])
+        round_cells[k].index = index[round_cells[k].band];
+      play_round(round_start_line(0, round_lead()), round_end_line(0), 40000);
+      for (int p = 0; p < BESIDE_PARTITIONS; p++)
+        first_word[p] = word_log[p].size();
+      run_burst();
+      drain_reports(2000);
+
+      for (int p = 0; p < BESIDE_PARTITIONS; p++) begin
+        what = $sformatf("beside partition %0d burst %0d", p, burst);
+
+        // at least one of the three dropped
+        reg_read(band_address(p, DROPS), data);
+        if (int'(data[15:0]) <= drops_before[p] || int'(data[15:0]) > drops_before[p] + 3)
+          fail($sformatf("%s: DROPS %08h, expected 1 to 3 more capture drops than %0d", what, data,
+                         drops_before[p]));
+        drops_before[p] = int'(data[15:0]);
+        chain_registers_check(p, drops_base[p], what);
+
+        // reports of the burst, each with its own sums
+        for (int c = 0; c < 3; c++)
+          reported[p][burst][c] = 1'b0;
+        for (int w = first_word[p]; w < word_log[p].size(); w++) begin
+          head = word_log[p][w];
+          if (head[31:29] != 3'd1)
+            continue;
+          if (int'(head[16:14]) != index[p] || head[13:0] != 14'd1)
+            fail($sformatf("%s: reports PCI %0d SSB %0d count %0d, expected SSB %0d and count 1", what,
+                           head[26:17], head[16:14], head[13:0], index[p]));
+          for (int c = 0; c < 3; c++)
+            if (int'(head[26:17]) == pcis[p][c])
+              reported[p][burst][c] = 1'b1;
+        end
+      end
+    end
+    round_chain_decides = 1'b0;
+
+    // every PCI in every 3 bursts
+    for (int p = 0; p < BESIDE_PARTITIONS; p++) begin
+      reports = 0;
+      for (int start = 0; start + 3 <= BESIDE_BURSTS; start++)
+        for (int c = 0; c < 3; c++) begin
+          seen = 1'b0;
+          for (int burst = start; burst < start + 3; burst++)
+            seen |= reported[p][burst][c];
+          if (!seen)
+            fail($sformatf("partition %0d: PCI %0d not reported in bursts %0d to %0d", p, pcis[p][c], start,
+                           start + 2));
+        end
+      for (int burst = 0; burst < BESIDE_BURSTS; burst++)
+        for (int c = 0; c < 3; c++)
+          reports += reported[p][burst][c];
+      $display("summary [%s]: partition %0d, PCIs %0d, %0d and %0d, %0d reports in %0d bursts, DROPS %0d",
+               test_name, p, pcis[p][0], pcis[p][1], pcis[p][2], reports, BESIDE_BURSTS, drops_before[p]);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // hypotheses: cells at every hypothesis centre, midpoint and edge
   // --------------------------------------------------------------------------
 
@@ -2414,7 +2536,7 @@
     bench_ready = 1'b1;
     case (test_name)
       "workload", "core_reset", "apb_reset", "collisions", "hypotheses", "loop_params", "queue_full",
-      "registers", "peak_window", "crowd_phases", "turns": ;
+      "registers", "peak_window", "crowd_phases", "turns", "beside": ;
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
         finish_run();
@@ -2506,6 +2628,14 @@
     wait (bench_ready);
     if (test_name == "turns") begin
       run_turns();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "beside") begin
+      run_beside();
       finish_run();
     end
   end
