@@ -15,7 +15,7 @@ module sss_tb;
   localparam real PI            = 3.14159265358979323846;
   localparam int  SLOT_CLOCKS   = 60;
   localparam int  HALF_FRAME    = 9600;
-  localparam int  RECORD_LENGTH = 54 * 9600;
+  localparam int  RECORD_LENGTH = 162 * 9600;
   localparam int  RSSI_ADVANCE  = 106;
   localparam int  SSS_OFFSET    = 147;
   // the specification allows 0.5 dB; the datapath stays within 0.02 dB, and
@@ -938,77 +938,146 @@ module sss_tb;
     return 3 * ((11 + 37 * (72 * scene + 9 * set + timing)) % 336) + (NUM_NID2 * place) / size;
   endfunction
 
-  // served timing and hypothesis per SSB index, -1 when none
+  // Three timings at one SSB index in every burst: the first to arrive
+  // (NID2 0) at T, the others at T - a and T + b with a + b > 4, so that
+  // only one of them can share T's capture. One window per burst for 6
+  // bursts, each scene from a restart, NID2 1 before T and NID2 2 after it
+  // in the first scene of each pair and the other way round in the second.
+  localparam int BESIDE_PAIRS  = 9;
+  localparam int BESIDE_SCENES = 2 * BESIDE_PAIRS;
+  localparam int BESIDE_BURSTS = 6;
+  localparam int BESIDE_FIRST  = 54;
+  localparam int BESIDE_BEFORE [BESIDE_PAIRS] = '{2, 2, 3, 3, 3, 4, 4, 4, 4};
+  localparam int BESIDE_AFTER [BESIDE_PAIRS]  = '{3, 4, 2, 3, 4, 1, 2, 3, 4};
+
+  window_t beside_windows [$];
+
+  // timing order: T - a, T, T + b
+  function automatic int beside_nid2(input int scene, input int timing);
+    if (timing == 1) return 0;
+    return ((timing == 0) == (scene % 2 == 0)) ? 1 : 2;
+  endfunction
+
+  function automatic int beside_offset(input int scene, input int timing);
+    if (timing == 0) return -BESIDE_BEFORE[scene / 2];
+    return (timing == 1) ? 0 : BESIDE_AFTER[scene / 2];
+  endfunction
+
+  function automatic string beside_name(input int scene);
+    return $sformatf("beside -%0d NID2 %0d +%0d NID2 %0d", BESIDE_BEFORE[scene / 2], beside_nid2(scene, 0),
+                     BESIDE_AFTER[scene / 2], beside_nid2(scene, 2));
+  endfunction
+
+  // NID1 distinct over the scenes
+  function automatic int beside_pci(input int scene, input int timing);
+    return 3 * ((29 + 41 * (3 * scene + timing)) % 336) + beside_nid2(scene, timing);
+  endfunction
+
+  // served latest timing, limit and hypothesis per SSB index, timer -1 when none
   int rule_served_timer [8];
+  int rule_served_limit [8];
   int rule_served_hyp [8];
 
   function automatic int rule_turn(input int ssb, input int index, input int hyp);
     int distance;
     if (rule_served_timer[ssb] < 0) return 0;
     distance = (timer_of(index) - rule_served_timer[ssb]) & 32'h3FFF;
-    if ((hyp == rule_served_hyp[ssb]) && ((distance <= 4) || (distance >= 32'h3FFC))) return 0;
+    if ((hyp == rule_served_hyp[ssb]) && ((distance <= rule_served_limit[ssb]) || (distance >= 32'h3FFC))) return 0;
     return ((8 * rule_served_timer[ssb] + rule_served_hyp[ssb]) - (8 * timer_of(index) + hyp)) & 32'h1FFFF;
   endfunction
 
+  typedef struct {
+    int part;
+    int members [2 * NUM_NID2];
+    int count;
+    int anchor;
+    int hyp;
+    int low;
+    int high;
+    int largest_turn;
+  } rule_group_t;
+
+  function automatic rule_group_t rule_open(input int part, input int member, input detection_t detection,
+                                            input int turn);
+    rule_group_t group;
+    group.part = part;
+    group.members[0] = member;
+    group.count = 1;
+    group.anchor = detection.index;
+    group.hyp = detection.hyp;
+    group.low = detection.index;
+    group.high = detection.index;
+    group.largest_turn = turn;
+    return group;
+  endfunction
+
+  function automatic bit rule_fits(input rule_group_t group, input detection_t detection);
+    int low;
+    int high;
+    low = (detection.index < group.low) ? detection.index : group.low;
+    high = (detection.index > group.high) ? detection.index : group.high;
+    return (detection.hyp == group.hyp) && (high - low <= 4) && (group.count < 2 * NUM_NID2);
+  endfunction
+
   // The windows of one SSB index in one burst under the intake's rule: the
-  // member captured, and the drops and last record of each window. The
-  // scenes are timed so that the first window finds the capture free and
-  // its RSSI in, and a later one comes while the capture waits for its copy
-  // and its RSSI. No member joins another, since the timings are more than
-  // 4 samples apart.
+  // members captured, the capture start, and the drops and last record of
+  // each window. The scenes are timed so that the first window finds the
+  // capture free and its RSSI in, and a later one comes while the capture
+  // waits for its copy and its RSSI.
   function automatic void rule_windows(inout window_t list [$], input int ssb);
-    bit busy;
-    int capture_turn;
-    int capture_part;
-    int capture_member;
+    rule_group_t capture;
+    bit          busy;
     busy = 1'b0;
-    capture_turn = 0;
-    capture_part = 0;
-    capture_member = 0;
     foreach (list[part]) begin
-      bit gathering;
-      int group_turn;
-      int group_member;
+      rule_group_t group;
+      bit          gathering;
       gathering = 1'b0;
-      group_turn = 0;
-      group_member = 0;
       list[part].ssb = ssb;
       foreach (list[part].detections[member]) begin
-        int turn;
-        turn = rule_turn(ssb, list[part].detections[member].index, list[part].detections[member].hyp);
-        if (!gathering && (!busy || (turn > capture_turn))) begin
+        detection_t detection;
+        int         turn;
+        detection = list[part].detections[member];
+        turn = rule_turn(ssb, detection.index, detection.hyp);
+        if (!gathering && (!busy || (turn > capture.largest_turn))) begin
           gathering = 1'b1;
-          group_turn = turn;
-          group_member = member;
-        end else if (gathering && (turn > group_turn)) begin
-          list[part].drops++;
-          list[part].recorded = list[part].detections[group_member].index;
-          group_turn = turn;
-          group_member = member;
+          group = rule_open(part, member, detection, turn);
+        end else if (gathering && rule_fits(group, detection)) begin
+          group.members[group.count] = member;
+          group.count++;
+          if (detection.index < group.low) group.low = detection.index;
+          if (detection.index > group.high) group.high = detection.index;
+          if (turn > group.largest_turn) group.largest_turn = turn;
+        end else if (gathering && (turn > group.largest_turn)) begin
+          list[part].drops += group.count;
+          list[part].recorded = group.anchor;
+          group = rule_open(part, member, detection, turn);
         end else begin
           list[part].drops++;
-          list[part].recorded = list[part].detections[member].index;
+          list[part].recorded = detection.index;
         end
       end
 
       // the closed group abandons a waiting capture of lower priority
       if (gathering) begin
         if (busy) begin
-          list[part].drops++;
-          list[part].recorded = list[capture_part].detections[capture_member].index;
+          list[part].drops += capture.count;
+          list[part].recorded = capture.anchor;
         end
         busy = 1'b1;
-        capture_turn = group_turn;
-        capture_part = part;
-        capture_member = group_member;
+        capture = group;
       end
     end
 
-    list[capture_part].detections[capture_member].captured = 1'b1;
-    list[capture_part].capture_start = list[capture_part].detections[capture_member].index;
-    list[capture_part].capture_hyp = list[capture_part].detections[capture_member].hyp;
-    rule_served_timer[ssb] = timer_of(list[capture_part].detections[capture_member].index);
-    rule_served_hyp[ssb] = list[capture_part].detections[capture_member].hyp;
+    if (busy) begin
+      for (int place = 0; place < capture.count; place++) begin
+        list[capture.part].detections[capture.members[place]].captured = 1'b1;
+      end
+      list[capture.part].capture_start = capture.low;
+      list[capture.part].capture_hyp = capture.hyp;
+      rule_served_timer[ssb] = timer_of(capture.high);
+      rule_served_limit[ssb] = 4 - (capture.high - capture.low);
+      rule_served_hyp[ssb] = capture.hyp;
+    end
   endfunction
 
   initial begin
@@ -1191,6 +1260,39 @@ module sss_tb;
         end
       end
     end
+    for (int scene = 0; scene < BESIDE_SCENES; scene++) begin
+      int ssb;
+      // SSB indices in turn
+      ssb = scene % 8;
+      foreach (rule_served_timer[index]) rule_served_timer[index] = -1;
+      for (int burst = 0; burst < BESIDE_BURSTS; burst++) begin
+        int      peak;
+        window_t list [$];
+        peak = (BESIDE_FIRST + BESIDE_BURSTS * scene + burst) * HALF_FRAME + ssb_peak(ssb);
+        // emitted just after the peak window ends
+        window = window_of($sformatf("%s, %0d", beside_name(scene), burst),
+                           peak - BESIDE_BEFORE[scene / 2] + COLLIDE_WINDOW + 2, 0, CENTRE_HYP);
+        for (int timing = 0; timing < 3; timing++) begin
+          int pci;
+          pci = beside_pci(scene, timing);
+          add_cell(peak + beside_offset(scene, timing), STRONG, centre_hz, pci / 3, pci % 3);
+        end
+
+        // NID2 in ascending order
+        for (int nid2 = 0; nid2 < 3; nid2++) begin
+          for (int timing = 0; timing < 3; timing++) begin
+            if (beside_nid2(scene, timing) == nid2) begin
+              window.detections.push_back(detection(nid2, CENTRE_HYP, peak + beside_offset(scene, timing), 1'b0,
+                                                    beside_pci(scene, timing)));
+            end
+          end
+        end
+        list.delete();
+        list.push_back(window);
+        rule_windows(list, ssb);
+        beside_windows.push_back(list[0]);
+      end
+    end
     quantize(8.0);
 
     // windows of half frame 1
@@ -1331,6 +1433,7 @@ module sss_tb;
       foreach (turn_windows[turn_case][index]) model_window(turn_windows[turn_case][index]);
     end
     foreach (collide_windows[index]) model_window(collide_windows[index]);
+    foreach (beside_windows[index]) model_window(beside_windows[index]);
 
     // reset and start
     repeat (5) @(posedge clk);
@@ -1636,6 +1739,75 @@ module sss_tb;
       $display("%s: %0d timings at %0d SSB indices over %0d bursts: %0d checks failed", COLLIDE_NAME[scene], count,
                COLLIDE_SETS[scene], COLLIDE_BURSTS[scene], failed - failed_before);
     end
+
+    // three timings at one SSB index, each scene from a restart
+    next = 0;
+    for (int scene = 0; scene < BESIDE_SCENES; scene++) begin
+      int failed_before;
+      bit reported [BESIDE_BURSTS][3];
+      failed_before = failed;
+      enable_start <= 1'b1;
+      @(posedge clk);
+      enable_start <= 1'b0;
+      for (int burst = 0; burst < BESIDE_BURSTS; burst++) begin
+        window_t current;
+        int      base;
+        int      dropped_before;
+        int      cells_due;
+        current = beside_windows[next];
+        base = (BESIDE_FIRST + BESIDE_BURSTS * scene + burst) * HALF_FRAME;
+        dropped_before = int'(drop_count);
+        skip_to(current.deliver_index - COLLIDE_WINDOW - 16);
+        send_window(current);
+        repeat (20) @(posedge clk);
+        check(recorded_valid && (int'(recorded_timing) == timer_of(current.recorded))
+              && (int'(recorded_ssb) == current.ssb) && (int'(recorded_hyp) == CENTRE_HYP),
+              $sformatf("%s: recorded timing %0d SSB %0d, expected %0d SSB %0d", current.name, recorded_timing,
+                        recorded_ssb, timer_of(current.recorded), current.ssb));
+        check(int'(drop_count) == dropped_before + current.drops,
+              $sformatf("%s: drop count %0d, expected %0d", current.name, drop_count,
+                        dropped_before + current.drops));
+
+        wait_index(current.deliver_index + current.deadline);
+        check(copy_first == current.capture_start + SSS_OFFSET,
+              $sformatf("%s: capture at S = %0d, expected %0d", current.name, copy_first,
+                        current.capture_start + SSS_OFFSET));
+        cells_due = cells_before(base + HALF_FRAME);
+        check(cells_seen == cells_due, $sformatf("%s: %0d cells seen, %0d expected", current.name, cells_seen,
+                                                 cells_due));
+
+        // timings in the table
+        for (int timing = 0; timing < 3; timing++) begin
+          reported[burst][timing] = 1'b0;
+          foreach (table_model[entry]) begin
+            if ((table_model[entry].pci == beside_pci(scene, timing)) && (table_model[entry].ssb == current.ssb)
+                && (table_model[entry].count == 1)) begin
+              reported[burst][timing] = 1'b1;
+            end
+          end
+        end
+
+        burst_close <= 1'b1;
+        @(posedge clk);
+        burst_close <= 1'b0;
+        repeat (2000) @(posedge clk);
+        check_drain(burst, current.drops, current.name);
+        next++;
+      end
+
+      // every timing in every 3 bursts
+      for (int start = 0; start + 3 <= BESIDE_BURSTS; start++) begin
+        for (int timing = 0; timing < 3; timing++) begin
+          bit seen;
+          seen = 1'b0;
+          for (int burst = start; burst < start + 3; burst++) seen |= reported[burst][timing];
+          check(seen, $sformatf("%s: PCI %0d not reported in bursts %0d to %0d", beside_name(scene),
+                                beside_pci(scene, timing), start, start + 2));
+        end
+      end
+      $display("%s over %0d bursts: %0d checks failed", beside_name(scene), BESIDE_BURSTS, failed - failed_before);
+    end
+
     check(cells_seen == expected.size(), $sformatf("%0d cells seen, %0d expected", cells_seen, expected.size()));
 
     check(full_done, "second table finished");
@@ -1812,7 +1984,7 @@ module sss_tb;
 
   // watchdog
   initial begin
-    #200ms;
+    #400ms;
     $display("FAIL watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
