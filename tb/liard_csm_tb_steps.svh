@@ -900,6 +900,7 @@
     int             first_capture;
     int             capture_peak;
     int             known;
+    bit             unknown;
     bit             found;
     round_result_t  result;
 
@@ -942,6 +943,19 @@
           member_cell.push_back(known);
         end
         detect_model[p].expect_group_exact(members, capture_peak, band_sss_threshold[p], RSSI_ADVANCE);
+
+        // A detection that matches no cell of the round, such as a runner-up
+        // peak, takes the NID1 that the search finds, and the group is scored
+        // again so that its double-precision figures are of that PCI. The
+        // exact figures do not depend on the NID1 given.
+        unknown = 1'b0;
+        foreach (members[m])
+          if (member_cell[m] < 0) begin
+            members[m].pci = 3 * members[m].exact_nid1 + members[m].pci % 3;
+            unknown = 1'b1;
+          end
+        if (unknown)
+          detect_model[p].expect_group_exact(members, capture_peak, band_sss_threshold[p], RSSI_ADVANCE);
         foreach (members[m]) begin
           if (chain_captures[p][c].abandoned >= 0 && member_due(chain_captures[p][c], m) > chain_captures[p][c].abandoned)
             continue;
