@@ -970,8 +970,13 @@ outcomes where detections meet are given in the following table.
    * - Groups of equal priority, or at different SSB indices
      - Never pre-empt each other. The earlier group keeps its place.
    * - N timings that collide in every burst at one SSB index
-     - Captured in turn in timing order, each once in every N bursts, at
-       every SSB index independently.
+     - Captured in turn in timing order, each at least once in every N
+       bursts and exactly once when no two share a capture, at every SSB
+       index independently.
+   * - Timing within 4 samples of a shared capture that it cannot join
+     - Dropped in the burst of that capture, and captured in its turn with
+       its own sums, since its turn is counted from the served group's
+       latest timing.
    * - Two detections with the same NID2 in one capture
      - The second cannot take the NID1 already assigned to the first, so
        they never resolve to the same PCI.

@@ -240,6 +240,10 @@ timings        three cells 9 samples apart (NID2 0, 1 and 2), 20 LSB per RE, in
 turns          band 0: PCI 30 and 394 (NID2 0 and 1), band 1: PCI 918, 97 and
                449 (NID2 0, 1 and 2), each cell 8 samples after the one before,
                20 LSB per RE, in white noise at 0 dB of LSB^2
+beside         band 0: PCI 539, 897 and 85 (NID2 2, 0 and 1) 0, 3 and 7 samples
+               after the SSB 0 position, band 1: PCI 595, 306 and 818 (NID2 1, 0
+               and 2) 0, 4 and 5 samples after it, 20 LSB per RE, in white noise
+               at 0 dB of LSB^2
 ============== ====================================================================
 
 The generator reads NUM_HYP from ``rtl/csm_pkg.sv``, so the cases must be
@@ -258,6 +262,14 @@ Case       Cell                                     Least tolerance
 ========== ======================================== =================
 collisions PCI 231, 96 samples (50 us) after PCI 38  97
 peak_early PCI 601, 100 samples before PCI 603       101
+timings    PCI 31, 9 samples after PCI 165          10
+timings    PCI 236, 18 samples after PCI 165        19
+turns      PCI 394, 8 samples after PCI 30          9
+turns      PCI 97, 8 samples after PCI 918          9
+turns      PCI 449, 16 samples after PCI 918        17
+beside     PCI 85, 7 samples after PCI 539          8
+beside     PCI 306, 4 samples after PCI 595         5
+beside     PCI 818, 5 samples after PCI 595         6
 ========== ======================================== =================
 
 The model gives these results on the cases, with every cell that shares a

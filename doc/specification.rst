@@ -564,17 +564,18 @@ cyclic prefix) share one capture, taken at their earliest timing T0. Any
 other detection is captured only if the capture is free. Otherwise it is
 dropped, counted, and recorded with its timing and SSB index.
 
-Each SSB index keeps the timing and hypothesis of the last group whose
-capture ran to its end there, its served timing. It is written when the
-capture resolves its last member, never by an abandoned capture or a group
-dropped for lateness, and is cleared by CTRL.enable. A detection's turn at
-its SSB index is the served key less its own key, modulo 2^17, where a key
-is the 14-bit timing followed by the 3-bit hypothesis. The timing next after
-the served one therefore has the largest turn, and the timings before it
+Each SSB index keeps the hypothesis, the latest timing and the timing span
+of the last group whose capture ran to its end there, its served group. It
+is written when the capture resolves its last member, never by an abandoned
+capture or a group dropped for lateness, and is cleared by CTRL.enable. A
+detection's turn at its SSB index is the served key less its own key, modulo
+2^17, where a key is the 14-bit timing followed by the 3-bit hypothesis, and
+the served key holds the served group's latest timing. The timing next after
+the served group therefore has the largest turn, and the timings before it
 follow in cyclic order. A detection with the served hypothesis and a timing
-within 4 samples of the served timing has turn 0, as has every detection at
-an SSB index with no served timing. A group's priority is the largest turn
-among its members.
+within 4 samples of every timing of the served group, so that it could have
+shared that capture, has turn 0, as has every detection at an SSB index with
+no served group. A group's priority is the largest turn among its members.
 
 A detection at the gathering group's SSB index whose turn exceeds the
 group's priority replaces that group. The replaced members are dropped and
@@ -587,8 +588,10 @@ of it is reported, and the RSSI window restarts at the new group's S. Equal
 priorities never pre-empt, so the earlier group keeps its place, and groups
 at different SSB indices never pre-empt each other. N timings that collide
 in every burst at one SSB index are therefore captured in turn in timing
-order, each once in every N bursts, for any N and at every SSB index
-independently. The recorded timing is the newest dropped detection,
+order, each at least once in every N bursts and exactly once when no two
+share a capture, for any N and at every SSB index independently. A timing
+within 4 samples of a shared capture that it cannot join is served in its
+turn in the same way. The recorded timing is the newest dropped detection,
 replaced group or abandoned group, with its SSB index and hypothesis.
 
 The capture copies samples S to S + 127 (S taken from T0) into the capture
@@ -2026,8 +2029,14 @@ deliberate error that must be seen to fail.
        at SSB 4 in two windows (six, then three) over 18 bursts. At every
        index each timing is reported exactly once in every N bursts in
        cyclic timing order, and RECORDED and the rise of DROPS after every
-       window follow a model of the turn rule. SS-RSRP within 0.1 dB of a
-       floating-point model.
+       window follow a model of the turn rule. Three timings at one SSB
+       index, the first to arrive (NID2 0) at T and the others at T - a and
+       T + b, with a from 2 to 4, b from 1 to 4 and a + b > 4, each (a, b)
+       once with NID2 1 before T and once with NID2 2 before it, 18 scenes
+       over 6 bursts each: each timing is reported with count 1 at least
+       once in every 3 bursts, and the captured members, capture start,
+       drops and RECORDED follow the rule model, which shares captures.
+       SS-RSRP within 0.1 dB of a floating-point model.
    * - ``run_loop.sh`` (``loop_tb``)
      - ``loop_slice`` with ``csm_maf``
      - Register reset values and byte strobes, commit and preset at an
@@ -2082,7 +2091,7 @@ The expected cells of a round are formed as the partition forms them. From
 the model's samples the bench follows the PSS detection windows (candidates
 against PSS_THRESHOLD, PEAK_WINDOW and the kept peaks of Section 3.6),
 passes each window's detections through the grouping, drop and record
-rules of Section 3.7, with the served timings, turns, priorities and abandoned
+rules of Section 3.7, with the served groups, turns, priorities and abandoned
 captures, and scores the members of each capture in search order with the
 model's integer SSS path, threshold decision included. Every run but
 crowd_phases and the timings rounds of collisions also requires these
@@ -2095,7 +2104,7 @@ partitions, strobe for strobe. Every report word and gain word of the copy
 must then equal its source's, and so must STATUS, SLOT_HWM, DROPS,
 RECORDED and DETECT_COUNT.
 
-The ten runs are selected with ``+test=NAME`` and are listed in the
+The eleven runs are selected with ``+test=NAME`` and are listed in the
 following table.
 
 .. list-table::
@@ -2273,8 +2282,8 @@ following table.
        after partition 0's echo, joins the echo's capture, so that the
        dropped runner-up is not the window's last detection. The same
        samples are then played again: the earlier peak is next in turn
-       after the echo's served timing and replaces the echo's group, with DROPS 2, RECORDED at PCI 190's
-       timing, and PCI 264 reported at the earlier peak's level. Every
+       after the echo's served group and replaces the echo's group, with
+       DROPS 2, RECORDED at PCI 190's timing, and PCI 264 reported at the earlier peak's level. Every
        partition is then restarted at FREQUENCY 0 for the sss_edge case.
        Its cell on each band (NID1 a) has a partner NID1 b whose SSS
        differs in sign on 14 or 15 bins of one segment. Tones on that
@@ -2296,6 +2305,20 @@ following table.
        In half-frame h each partition must report cell h mod N at every
        index, once and with its own sums, DROPS must rise by N - 1 at
        every index, and RECORDED must equal the model's.
+   * - beside
+     - Three timings at one SSB index, the outer two more than 4 samples
+       apart, from the beside case. Partition 0 holds PCI 539, 897 and 85
+       (NID2 2, 0 and 1) with their peaks at timer 411, 414 and 418 (SSB
+       index 0, SSB_TOLERANCE 10, PSS_THRESHOLD 26), and partition 1 PCI
+       595, 306 and 818 (NID2 1, 0 and 2) at 3154, 3158 and 3159 (the
+       case's SSB 0 played at index 3, SSB_TOLERANCE 8, PSS_THRESHOLD 24),
+       both at L = 4, 20 LSB per RE in noise of 1 LSB, and SSS_THRESHOLD
+       1.75. The middle timing arrives first and opens the group, one outer
+       timing joins it and the other cannot. Six rounds with a burst each,
+       the detection chain model deciding every capture. Each PCI must be
+       reported, with a count of 1, at least once in every 3 bursts, DROPS
+       must rise in every burst, and DROPS and RECORDED must equal the
+       model's.
 
 SS-RSRP, alone or summed, must equal the model's integer SSS path exactly,
 and must be within 0.05 dB of the double-precision model (Section 3.7). The
@@ -2305,14 +2328,17 @@ search holds at -32768. RSSI, alone or summed, must equal the model's
 exactly. All other results (burst power, gain words, PCIs, counts, report
 words) must match the model exactly.
 
-An eleventh run, crowd_phases, plays queue_full's crowd round at every phase
+A twelfth run, crowd_phases, plays queue_full's crowd round at every phase
 of band 2's NCO, 0 to 1,008 strobes in steps of 16, each round reported by
 the burst after it. It takes about 4,250,000 cycles, beyond the aim of
 40 s, so it is not one of the sign-off runs. ``tb/unit/run_crowd.sh`` runs
 it in three parts side by side. The detection chain decides its captures,
-and at 4 of the 64 phases (96, 192, 720 and 800 strobes) a window ends
-inside the crowd on partitions 0 and 3, which then report two of their
-four cells, as the chain gives.
+and at 8 of the 64 phases partitions 0 and 3 report two of their four
+cells, as the chain gives. At 96, 192, 720 and 800 strobes a window ends
+inside the crowd. At 48, 128, 688 and 752 strobes a runner-up peak of NID2
+1, 3 samples ahead of the crowd and more than 4 samples from the latest
+timing served in the phase before, takes the capture in its turn with the
+crowd's NID2 2 cell, and resolves to the crowd's NID2 1 cell.
 
 The bench has known limits, each found by a mutant that survives it. They
 are listed in the following table.
