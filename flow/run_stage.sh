@@ -120,6 +120,14 @@ else
   openroad -no_init -no_splash -exit "$root/flow/$stage.tcl" > "$log" 2>&1 || status=$?
 fi
 
+# A level's own script for a stage, hashed with the stage above, runs after
+# it in a session of its own; the floorplan and grid stages source theirs.
+hook="$root/flow/${level}_$stage.tcl"
+if [ $status -eq 0 ] && [ -e "$hook" ] && [ "$stage" != floorplan ] && [ "$stage" != pdn ]; then
+  log="$out/logs/${stage}_$level.log"
+  openroad -no_init -no_splash -exit "$hook" > "$log" 2>&1 || status=$?
+fi
+
 if [ $status -ne 0 ]; then
   tail -n 20 "$log" >&2
   echo "run_stage: $level $stage failed" >&2
