@@ -10,7 +10,8 @@
 # u_slice2 0.653 ns after the mean in top-signoff-18. A far-sink buffer
 # that clocks a port register more than 0.30 ns after the mean on this
 # stage's extraction is removed, and the register takes the leaf buffer's
-# net. This runs after the setup rounds, in a session of its own.
+# net; the earliest port registers are delayed. This runs after the setup
+# rounds, in a session of its own.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clock_report.tcl
@@ -21,18 +22,35 @@ load_stage 7_4_setup_eco
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/7_4_setup_eco_$corner.spef
 }
+set_propagated_clock [all_clocks]
 
-# Port registers: clk_core registers whose output reaches an output port
+# Port registers: clk_core registers that drive a functional output port
+# through buffers and inverters alone.
 proc port_clock_pins {} {
   set registers {}
   foreach pin [all_registers -clock clk_core -clock_pins] {
     dict set registers [get_full_name $pin] $pin
   }
   set found {}
-  foreach start [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    set name [get_full_name $start]
-    if {[dict exists $registers $name]} {
-      dict set found $name $start
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    # scan outputs are held out of the functional mode
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set inst   [[$net getFirstOutput] getInst]
+      set master [[$inst getMaster] getName]
+      # the database escapes the brackets that the timer's names carry bare
+      set name   [string map {\\ {}} [$inst getName]]/CLK
+      if {[dict exists $registers $name]} {
+        dict set found $name [dict get $registers $name]
+        break
+      }
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
     }
   }
   return $found
@@ -43,20 +61,25 @@ proc port_arrivals {pins} {
   set arrivals {}
   set total 0.0
   dict for {name pin} $pins {
+    # the search is lazy: the property brings this pin's arrival up to date
+    get_property $pin arrival_max_rise
     set vertex  [lindex [$pin vertices] 0]
     set found   [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $found clk_core slow]} {
+      puts "port_skew: $name has no clk_core arrival"
+      continue
+    }
     set arrival [expr {[dict get $found clk_core slow] * 1e9}]
     dict set arrivals $name $arrival
     set total [expr {$total + $arrival}]
   }
-  return [list $arrivals [expr {$total / [dict size $pins]}]]
+  return [list $arrivals [expr {$total / [dict size $arrivals]}]]
 }
 
 set margin 0.30
 set pins [port_clock_pins]
-get_property [lindex [dict values $pins] 0] arrival_max_rise
 lassign [port_arrivals $pins] arrivals mean
-puts [format "port_skew: %d port registers, mean arrival %.3f ns" [dict size $pins] $mean]
+puts [format "port_skew: %d port registers, %d with an arrival, mean %.3f ns" [dict size $pins] [dict size $arrivals] $mean]
 
 # ----------------------------------------------------------------------------
 # Far-sink buffers behind late port registers
@@ -86,8 +109,49 @@ dict for {name arrival} $arrivals {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
 }
+puts "port_skew: [llength $removed] far-sink buffers removed ($removed)"
+
+# ----------------------------------------------------------------------------
+# Delay in front of early port registers
+# ----------------------------------------------------------------------------
+# The removal alone left u_slice2's gain_word registers 0.453 ns after the
+# mean, where sign-off's mean, over its own 68 port registers, reads about
+# 0.04 ns lower. Port registers more than 0.15 ns before the mean (those
+# of u_slice0 and u_slice3) get two buffers in front of them on their leaf
+# net, about 0.28 ns, which moves the mean later.
+set early_margin 0.15
+set early {}
+dict for {name arrival} $arrivals {
+  if {$mean - $arrival <= $early_margin} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [dict get $pins $name]]
+  dict lappend early [[$iterm getNet] getName] [dict get $pins $name]
+}
+set delayed 0
+dict for {net_name loads} $early {
+  set x 0.0
+  set y 0.0
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set location [list [ord::dbu_to_microns [expr {round($x / [llength $loads])}]] \
+                     [ord::dbu_to_microns [expr {round($y / [llength $loads])}]]]
+  set net $net_name
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set name port_delay_[incr delayed]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location $location \
+      -buffer_name $name -net_name ${name}_net
+    set net [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName]
+    [[ord::get_db_block] findNet $net] setSigType CLOCK
+  }
+  puts "port_skew: [llength $loads] early port registers on $net_name behind two buffers"
+}
+legalize_changed $before
 lassign [unroute_changed $before $merged] nets cells
-puts "port_skew: [llength $removed] far-sink buffers removed ($removed), $nets nets rerouted"
+puts "port_skew: $delayed delay buffers added, $nets nets rerouted"
 global_route -end_incremental
 
 if {$nets > 0} {
@@ -104,11 +168,16 @@ exec openroad -no_init -no_splash -exit $flow_dir/extract_corners.tcl >& $out_di
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/7_4_setup_eco_$corner.spef
 }
+set_propagated_clock [all_clocks]
 set pins [port_clock_pins]
-get_property [lindex [dict values $pins] 0] arrival_max_rise
 lassign [port_arrivals $pins] arrivals mean
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-puts [format "port_skew: latest port register %.3f ns after the mean on the new extraction" [expr {$latest - $mean}]]
+set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+puts [format "port_skew: port registers from %.3f to %+.3f ns about the mean on the new extraction" \
+  [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+foreach name [lsort [dict keys $arrivals]] {
+  puts [format "port_skew:   %-44s %+.3f" $name [expr {[dict get $arrivals $name] - $mean}]]
+}
 
 set test_pins [get_ports -quiet {scan_en test_mode}]
 set_case_analysis 0 $test_pins
