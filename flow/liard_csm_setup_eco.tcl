@@ -3,15 +3,15 @@
 # Top port registers: far-sink clock buffers behind late ones
 # ============================================================================
 
-# Sign-off holds the port registers of a clock within 0.5 ns of their mean
-# arrival at the slow corner. The far-sink buffers of the tree and eco
-# stages (buffer_far_clock_sinks) stand beside their register and add
-# their own delay, which put four gain_word registers of u_slice1 and
-# u_slice2 0.653 ns after the mean in top-signoff-18. A far-sink buffer
-# that clocks a port register more than 0.30 ns after the mean on this
-# stage's extraction is removed, and the register takes the leaf buffer's
-# net; the earliest port registers are delayed. This runs after the setup
-# rounds, in a session of its own.
+# Sign-off holds each port register of a clock within 0.5 ns of the mean
+# arrival of the clock's registers at the slow corner. The far-sink buffers
+# of the tree and eco stages (buffer_far_clock_sinks) stand beside their
+# register and add their own delay, which put four gain_word registers of
+# u_slice1 and u_slice2 0.653 ns after that mean in top-signoff-18. A
+# far-sink buffer that clocks a port register more than 0.30 ns after the
+# port registers' own mean on this stage's extraction is removed, and the
+# register takes the leaf buffer's net; the earliest port registers are
+# delayed. This runs after the setup rounds, in a session of its own.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clock_report.tcl
@@ -114,11 +114,11 @@ puts "port_skew: [llength $removed] far-sink buffers removed ($removed)"
 # ----------------------------------------------------------------------------
 # Delay in front of early port registers
 # ----------------------------------------------------------------------------
-# The removal alone left u_slice2's gain_word registers 0.453 ns after the
-# mean, where sign-off's mean, over its own 68 port registers, reads about
-# 0.04 ns lower. Port registers more than 0.15 ns before the mean (those
+# Port registers more than 0.15 ns before the port registers' mean (those
 # of u_slice0 and u_slice3) get two buffers in front of them on their leaf
-# net, about 0.28 ns, which moves the mean later.
+# net, about 0.28 ns. Sign-off measures port skew against the mean of every
+# clk_core register, which these buffers do not move, so they do not change
+# its reading.
 set early_margin 0.15
 set early {}
 dict for {name arrival} $arrivals {
