@@ -77,30 +77,37 @@ The findings of the architecture review are given in the following table.
        is never detected.
      - high
      - Detections within 4 samples and of one hypothesis share the capture.
-       Each SSB index keeps the timing of its last capture that ran to its
-       end, and a detection's turn is its distance behind that timing in
-       cyclic timing order. A detection whose turn exceeds the priority of
-       the gathering group or of the capture at its SSB index replaces
-       that group or abandons that capture. Equal priorities never
-       pre-empt. N timings that collide in every burst at one SSB index
-       are captured in turn, each once in every N bursts, for any N and at
-       every SSB index independently.
+       Each SSB index keeps the latest timing and the timing span of its
+       last capture that ran to its end, and a detection's turn is its
+       distance behind that timing in cyclic timing order; a detection
+       within 4 samples of every timing of that capture has turn 0. A
+       detection whose turn exceeds the priority of the gathering group or
+       of the capture at its SSB index replaces that group or abandons
+       that capture. Equal priorities never pre-empt. N timings that
+       collide in every burst at one SSB index are captured in turn, each
+       at least once in every N bursts, for any N and at every SSB index
+       independently, a timing within 4 samples of a shared capture that
+       it cannot join included.
      - collisions run (cells 2 samples apart, a shared pair and a cell
        96 samples (50 us) later captured in turn over two rounds in one
        burst, two cells with the same NID2, three cells 9 samples apart
        over six bursts), turns run (two timings at each of 8 SSB indices
-       over 4 bursts, three at each of 4 indices over 8 bursts), SSS unit
+       over 4 bursts, three at each of 4 indices over 8 bursts), beside
+       run (three timings at one index, 411, 414 and 418 on partition 0
+       and 3154, 3158 and 3159 on partition 1, over 6 bursts), SSS unit
        bench (pre-emption in each capture phase, 96-sample pair over three
        bursts, three and six timings at one index, two at each of 8
        indices, three at each of 4 indices, nine at one index in two
-       windows over 18 bursts)
-     - passes: collisions and turns runs (band-signoff-14) and the SSS
-       unit bench (3,453 checks). The turns run and the unit bench's
-       scenes at several indices and of nine timings fail on the RTL of
-       72b4b46, which served the first timing at every index in every
-       burst (turns-tests-1). A served timing that moves by more than 4
-       samples between bursts counts as a new timing, and the 14-bit
-       timer's wrap is not simulated within one index.
+       windows over 18 bursts, three timings at one index with the outer two
+       5 to 8 samples apart in 18 scenes over 6 bursts)
+     - passes: collisions, turns and beside runs (top-signoff-19) and the
+       SSS unit bench (7,233 checks). The beside run and the unit bench's
+       beside scenes fail on the RTL of 7d186fe, which served the anchor's
+       timing alone (beside-tests-1); the turns run and the unit bench's
+       scenes at several indices fail on the RTL of 72b4b46
+       (turns-tests-1). A served timing that moves by more than 4 samples
+       between bursts counts as a new timing, and the 14-bit timer's wrap
+       is not simulated within one index.
    * - Cells sharing a capture get the same SS-RSRP
      - Cells at -80 and -90 dBm share a capture. RSRP taken as the power
        of the 127 SSS subcarriers is their sum, so the weaker cell reads

@@ -2379,11 +2379,12 @@ are listed in the following table.
        bench holds test_mode at 0, and the scan flush simulation holds
        both resets inactive.
 
-The ten runs simulate about 3,009,000 ``clk_core`` cycles in all, of
-which turns takes 1,284,000 and queue_full 701,000. Sign-off's bench check
-timed them at 60.7 s for the partition and 110.8 s for the top
-(band-signoff-14 and top-signoff-17, each beside another layout or check
-run), over the aim of 40 s for all runs together, which gate-level
+The eleven runs simulate about 3,295,000 ``clk_core`` cycles in all, of
+which turns takes 1,284,000, queue_full 701,000 and beside 286,000.
+Sign-off's bench check timed the top's eleven at 124 s (top-signoff-19)
+and the partition's nine, all but turns and beside, at 50 s
+(band-signoff-15), each beside other layout or check runs, over the aim of
+40 s for all runs together, which gate-level
 simulation and mutation testing need because they repeat the runs many
 times. Clock gating of the data
 stages of ``csm_maf`` (Multiply-Add) keeps the eight units from evaluating
