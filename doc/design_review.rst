@@ -69,7 +69,7 @@ The findings of the architecture review are given in the following table.
        are in.
      - core_reset run (strong signal, reset, weak signal, energy and
        detections against the model), four-state reset simulation
-     - passes: core_reset run (energy and detections against the model) and the four-state reset simulation of both final netlists (project-checks-16)
+     - passes: core_reset run (energy and detections against the model) and the four-state reset simulation of both final netlists (project-checks-17)
    * - Colliding SSB timings dropped on every burst
      - Two synchronized sites give PSS peaks 2 to 3 samples apart. One
        cell holds the capture, the other is dropped on every burst because

@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 beside-tests-1: A Timing Beside a Shared Capture Served in Turn
-==============================================================
+===============================================================
 
 .. sectnum::
    :suffix: .

@@ -1190,7 +1190,7 @@ it differs from the RTL commit.
      - 63cf857 (checkout 9000c20)
      - no
    * - project-checks-16
-     - PC_STAGE
+     - project checks on relayout-2: 13 of 15; rc_correlation fails at both levels; flat timing passes
      - n/a
      - n/a
      - n/a
@@ -1212,6 +1212,105 @@ it differs from the RTL commit.
      - 63cf857 (checkout 9000c20)
      - no
 
+   * - beside-tests-1
+     - tests of the served-group intake on the RTL of 7d186fe: the beside run (43 errors) and the SSS unit bench's 18 beside scenes (1,200 checks) fail; all pass on the new RTL, crowd_phases after the bench's NID1 fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4ae2959 (benches 880d575)
+     - no
+   * - band-route-15
+     - partition to GDS in a fresh clone by make -j 2 signoff (relayout-3)
+     - +0.029
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 55.17% (band-signoff-15)
+     - 66,116
+     - 4ae2959 (checkout 089862b)
+     - no
+   * - top-route-15
+     - top to GDS on band-route-15 (relayout-3)
+     - +0.234
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - see top-route-16
+     - see top-route-16
+     - 4ae2959 (checkout 089862b)
+     - no
+   * - band-signoff-15
+     - sign-off on band-route-15, OPEN on mutants (tool row, 25 of 30)
+     - +0.396
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - see project-checks-17
+     - 50,289 logic cells
+     - 4ae2959 (checkout 089862b)
+     - no
+   * - top-signoff-18
+     - sign-off on top-route-15, FAIL on clocks (port skew 0.653 ns against 0.5), OPEN on levels
+     - +0.579
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - 4ae2959 (checkout 089862b)
+     - no
+   * - top-route-16
+     - top-route-15's setup, finish and abstract stages again with the port-skew step: 5 far-sink buffers removed, 10 delay buffers added, port registers -0.141 to +0.197 ns about their mean
+     - +0.234
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 85.12% (top-signoff-19)
+     - 49,520
+     - 4ae2959 (flow feec6a5)
+     - no
+   * - top-signoff-19
+     - sign-off on top-route-16, OPEN on levels alone; port skew 0.484 ns against 0.5
+     - +0.579
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - see project-checks-17
+     - 36,983 logic cells
+     - 4ae2959 (flow feec6a5)
+     - no
+   * - project-checks-17
+     - project checks on relayout-3: 13 of 15; rc_correlation fails at both levels; flat timing passes (+0.029 ns setup, +0.060 ns hold)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4ae2959 (flow feec6a5)
+     - no
+   * - handoff-check-6
+     - hand-off views of relayout-3 read back: LEF, GDS, SDC pass; partition views within bound; top Liberty 386 and 107 faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4ae2959 (flow feec6a5)
+     - no
 
 Records
 =======
@@ -1324,10 +1423,17 @@ Each run that decided something has a short record, listed below.
    * - `relayout_2.rst <relayout_2.rst>`_
      - Both levels laid out again with the turn intake and the split
        energy sum
+   * - `beside_tests_1.rst <beside_tests_1.rst>`_
+     - A timing beside a shared capture served in turn, and the tests
+       that fail on the old intake
+   * - `relayout_3.rst <relayout_3.rst>`_
+     - Both levels laid out again with the served-group intake, and the
+       top's port-skew step
 
-The sign-off logs of the last runs, those of relayout-2, are excerpted
-in ``band_signoff_14.txt`` and ``top_signoff_17.txt`` (earlier
-``band_signoff_13.txt`` and ``top_signoff_16.txt`` of relayout-1,
+The sign-off logs of the last runs, those of relayout-3, are excerpted
+in ``band_signoff_15.txt`` and ``top_signoff_19.txt`` (earlier
+``top_signoff_18.txt`` on top-route-15, ``band_signoff_14.txt`` and
+``top_signoff_17.txt`` of relayout-2, ``band_signoff_13.txt`` and ``top_signoff_16.txt`` of relayout-1,
 ``band_signoff_12.txt`` and ``top_signoff_15.txt`` of release 1.0,
 ``band_signoff_11.txt``, ``top_signoff_14.txt``, ``band_signoff_10.txt``,
 ``top_signoff_13.txt``, ``band_signoff_9.txt``,
@@ -1338,11 +1444,11 @@ in ``band_signoff_14.txt`` and ``top_signoff_17.txt`` (earlier
 ``band_signoff_6.txt``, ``top_signoff_6.txt``, ``band_signoff_5.txt``,
 ``top_signoff_5.txt``, ``band_signoff_4.txt``, ``band_signoff_2.txt`` and
 ``top_signoff_1.txt``), and flat timing across the levels in
-``flat_timing_12.txt`` (earlier ``flat_timing_11.txt`` to
+``flat_timing_13.txt`` (earlier ``flat_timing_12.txt`` to
 ``flat_timing_1.txt``); the project checks on the last runs are in
-``project_checks_16.txt`` (earlier ``project_checks_15.txt`` to
+``project_checks_17.txt`` (earlier ``project_checks_16.txt`` to
 ``project_checks_9.txt``); the mutants of the current RTL and bench are
-in ``band_signoff_14.txt`` and ``top_signoff_17.txt``, those of release
+in ``band_signoff_15.txt`` and ``top_signoff_19.txt``, those of release
 1.0's RTL in ``band_mutants_12.txt`` and ``band_mutants_13.txt`` (workload's timer
 pass), earlier ``band_signoff_11.txt``, ``top_signoff_14.txt`` and, for the
 bit-exact SSS bench, band-mutants-11 (figures in ``runs/clock_flow_1.rst``),
@@ -1351,15 +1457,15 @@ and before them ``band_mutants_10.txt`` and ``top_mutants_1.txt`` (earlier
 are in ``band_size_1.txt`` and ``top_size_1.txt``; the SRAM lead windows are in
 ``sram_lead_2.txt`` (earlier ``sram_lead_1.txt``); the guide RC estimate on the
 rebuilt layouts is in ``rc_estimate_2.txt``; the hand-off read-back of the rebuilt
-layouts is in ``handoff_check_5.txt`` (earlier ``handoff_check_4.txt``, ``handoff_check_3.txt`` and ``handoff_check_2.txt``),
+layouts is in ``handoff_check_6.txt`` (earlier ``handoff_check_5.txt``, ``handoff_check_4.txt``, ``handoff_check_3.txt`` and ``handoff_check_2.txt``),
 the top's electrical check on the workspace build in ``top_electrical_1.txt``
 and the top view's port-slew trial in ``liberty_slew_trial_1.txt``; placement excerpts are in ``band_place_5.txt``
 and ``top_place_6.txt`` (written by ``scripts/run_excerpt.sh``), earlier
 ones in ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made
 with ``--record`` write their figures to ``signoff.csv``, one row per
 level and figure, so that it holds the last recorded run of each level
-(now band-signoff-14 and top-signoff-17). The pictures of the finished layouts are ``csm_band_final.png``
-(band-route-14) and ``liard_csm_final.png`` (top-route-14), and of the
+(now band-signoff-15 and top-signoff-19). The pictures of the finished layouts are ``csm_band_final.png``
+(band-route-15) and ``liard_csm_final.png`` (top-route-16), and of the
 placements ``csm_band_placed.png`` (band-route-5) and
 ``liard_csm_placed.png`` (top-route-5). In the pictures, registers are red, loop-slice
 registers purple, buffers and inverters orange, other logic grey, SRAMs
