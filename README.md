@@ -56,8 +56,9 @@ see Status.
 ## Status
 
 The design is not signed off. band-signoff-15 is SIGNOFF OPEN on the mutants check alone, a tool row, and
-top-signoff-19 is SIGNOFF OPEN on the levels check alone, which follows the partition's verdict. Every other check of sign-off passes at both levels; the top's port skew passes by 0.016 ns. `signoff run --release` was not run, since neither level gives SIGNOFF PASS. Release 1.0
-is commit e70b3ca (tag `v1.0`, `runs/release_1_0.rst`); the RTL and flow have changed since. Every run is listed with its
+top-signoff-19 is SIGNOFF OPEN on the levels check alone, which follows the partition's verdict. Every other check of
+sign-off passes at both levels; the top's port skew passes by 0.016 ns. `signoff run --release` was not run, since
+neither level gives SIGNOFF PASS. Release 1.0 is commit e70b3ca (tag `v1.0`, `runs/release_1_0.rst`); the RTL and flow have changed since. Every run is listed with its
 commit in `runs/runs.rst`.
 
 The results of relayout-3 are given in the following table.
@@ -69,7 +70,7 @@ The results of relayout-3 are given in the following table.
 | Top sign-off, top-signoff-19 on top-route-16 | SIGNOFF OPEN: 29 passed; open: levels; port skew 0.484 ns against 0.5 |
 | Project checks, project-checks-17 | 13 of 15; rc_correlation fails at both levels; flat timing (setup +0.029 ns, hold +0.060 ns), and the scan flush and reset simulation of both final netlists after their self-tests, pass |
 | `make handoff-check`, handoff-check-6 | self-test catches every planted fault; LEF, GDS and SDC pass at both levels; both of the partition's Liberty views are within 0.030 ns; the top's miss at 386 port checks at slow and 107 at fast |
-| CI | `.ci/run` with an empty HOME in fresh clones: 18 of 18 steps at commit 3b70887 (1,581 s, beside both levels' sign-off and the top's flow) and at commit feec6a5 (1,981 s, beside the top's flow and sign-off); later commits change only documents, records and the pending list |
+| CI | `.ci/run` with an empty HOME in fresh clones: 18 of 18 steps at commit 3b70887 (1,581 s, beside both levels' sign-off and the top's flow) and at commit feec6a5 (1,981 s, beside the top's flow and sign-off); later commits change only documents, comments, records, generated tables and the pending list |
 
 ### Done
 
@@ -79,8 +80,9 @@ The results of relayout-3 are given in the following table.
 - Timings that collide in every burst are served in turn at every SSB index, each at least once in every N bursts for
   any N, a timing within 4 samples of a shared capture that it cannot join included: the turns run (two timings at each
   of 8 indices, three at each of 4), the beside run (three timings at one index whose outer two are 7 and 5 samples
-  apart) and the SSS unit bench (up to nine at one index, and 18 scenes of three beside a shared capture) pass. The
-  beside run and scenes fail on the RTL of 7d186fe (beside-tests-1), the turns run on that of 72b4b46 (turns-tests-1).
+  apart, at 20 LSB per RE and on partition 1 at PSS_THRESHOLD 24) and the SSS unit bench (up to nine at one index,
+  and 18 scenes of three beside a shared capture) pass. The beside run and scenes fail on the RTL of 7d186fe
+  (beside-tests-1), the turns run on that of 72b4b46 (turns-tests-1).
 - The reference model has the design's integer SSS path, and every SS-RSRP must equal it; the bound of 0.05 dB to
   double precision is derived from the specified roundings (sss-bitexact-1). The bench's expected cells follow the
   detection window chain, which models the intake's turns.
@@ -114,7 +116,8 @@ Each item stands with its figure in `signoff/pending`, where the sign-off comman
   C 39.9% and 36.4% (`runs/rc_bound_1.rst`); the estimate from the global route's guides, R 76.7% and 76.3%, C 60.9%
   and 51.0% (rc-estimate-2). The placement estimate follows a Steiner tree while the routed net detours and changes
   layers, and extracted C follows each wire's neighbours.
-- CI took 1,581 s at commit 3b70887 and 1,981 s at commit feec6a5, each beside layout and sign-off runs, against the 20-minute aim.
+- CI took 1,581 s at commit 3b70887 and 1,981 s at commit feec6a5, each beside layout and sign-off runs, against the
+  20-minute aim.
 - The top's Liberty views differ from the flat top by more than the 0.030 ns bound at 386 port checks at the slow corner
   and 107 at the fast corner, up to 0.134 ns in setup and 0.368 ns in hold per port group, both on the APB ports
   (handoff-check-6). The views' scalar arcs are characterised at an ideal edge on each port; a view written at the
@@ -129,8 +132,8 @@ Each item stands with its figure in `signoff/pending`, where the sign-off comman
   step that mends it is the top's own, after the setup rounds (`flow/liard_csm_setup_eco.tcl`), since the tree stage
   that places the far-sink buffers behind the late registers is shared with the partition. The step measures each port
   register against the port registers' own mean, where sign-off measures against the mean of every clk_core register:
-  its own reading after the step, +0.197 ns, is not sign-off's, and its two delay buffers in front of the early port
-  registers do not move sign-off's mean. Taking sign-off's reference, and folding the rule into the shared stage, need
+  its own reading after the step, +0.197 ns, is not sign-off's, and the delay buffers that it puts in front of the
+  early port registers do not move sign-off's mean. Taking sign-off's reference, and folding the rule into the shared stage, need
   both levels laid out again.
 - The top's clock skew reads 1.034 ns in top-signoff-19 and was not traced.
 - The SRAM clock leads were last derived on band-route-10 and top-route-11 (sram-lead-2), not on relayout-2 or
