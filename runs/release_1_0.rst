@@ -102,7 +102,7 @@ are not::
 Before and After
 ================
 
-The release's figures against the last sign-off runs of milestone 3 are
+The release's figures against the last sign-off runs before it are
 given in the following table.
 
 .. list-table::
