@@ -194,6 +194,5 @@ hashes. The partition's sign-off ran beside the top's flow, the top's
 sign-off beside the hand-off build and read-back, and the project checks
 alone. The SRAM clock leads were not derived again. ``signoff run
 --release`` was not run. CI passed 18 of 18 steps at commit 3b70887
-(1,581 s) and at feec6a5 (1,981 s), each beside layout and sign-off runs;
-later commits change only documents, comments, records and the pending
-list.
+(1,581 s) and at feec6a5 (1,981 s), each beside layout and sign-off runs,
+and at 1c83ec5 (1,607 s) alone; later commits change only documents.

@@ -70,7 +70,7 @@ The results of relayout-3 are given in the following table.
 | Top sign-off, top-signoff-19 on top-route-16 | SIGNOFF OPEN: 29 passed; open: levels; port skew 0.484 ns against 0.5 |
 | Project checks, project-checks-17 | 13 of 15; rc_correlation fails at both levels; flat timing (setup +0.029 ns, hold +0.060 ns), and the scan flush and reset simulation of both final netlists after their self-tests, pass |
 | `make handoff-check`, handoff-check-6 | self-test catches every planted fault; LEF, GDS and SDC pass at both levels; both of the partition's Liberty views are within 0.030 ns; the top's miss at 386 port checks at slow and 107 at fast |
-| CI | `.ci/run` with an empty HOME in fresh clones: 18 of 18 steps at commit 3b70887 (1,581 s, beside both levels' sign-off and the top's flow) and at commit feec6a5 (1,981 s, beside the top's flow and sign-off); later commits change only documents, comments, records, generated tables and the pending list |
+| CI | `.ci/run` with an empty HOME in fresh clones: 18 of 18 steps at commit 3b70887 (1,581 s, beside both levels' sign-off and the top's flow), at commit feec6a5 (1,981 s, beside the top's flow and sign-off) and at commit 1c83ec5 (1,607 s, alone); later commits change only documents |
 
 ### Done
 
@@ -116,8 +116,7 @@ Each item stands with its figure in `signoff/pending`, where the sign-off comman
   C 39.9% and 36.4% (`runs/rc_bound_1.rst`); the estimate from the global route's guides, R 76.7% and 76.3%, C 60.9%
   and 51.0% (rc-estimate-2). The placement estimate follows a Steiner tree while the routed net detours and changes
   layers, and extracted C follows each wire's neighbours.
-- CI took 1,581 s at commit 3b70887 and 1,981 s at commit feec6a5, each beside layout and sign-off runs, against the
-  20-minute aim.
+- CI took 1,607 s at commit 1c83ec5 on an otherwise idle machine, against the 20-minute aim.
 - The top's Liberty views differ from the flat top by more than the 0.030 ns bound at 386 port checks at the slow corner
   and 107 at the fast corner, up to 0.134 ns in setup and 0.368 ns in hold per port group, both on the APB ports
   (handoff-check-6). The views' scalar arcs are characterised at an ideal edge on each port; a view written at the
