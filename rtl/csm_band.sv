@@ -277,6 +277,7 @@ module csm_band
 
   logic        detect_valid;
   logic [1:0]  detect_nid2;
+  logic        detect_second;
   logic [2:0]  detect_hyp;
   logic [15:0] detect_index;
   logic [13:0] detect_timer;
@@ -303,6 +304,7 @@ module csm_band
     .peak_window       (peak_window),
     .detect_valid      (detect_valid),
     .detect_nid2       (detect_nid2),
+    .detect_second     (detect_second),
     .detect_hyp        (detect_hyp),
     .detect_index      (detect_index),
     .detect_timer      (detect_timer),
@@ -334,6 +336,7 @@ module csm_band
     .enable_start      (enable_start),
     .detect_valid      (detect_valid),
     .detect_nid2       (detect_nid2),
+    .detect_second     (detect_second),
     .detect_hyp        (detect_hyp),
     .detect_index      (detect_index),
     .detect_timer      (detect_timer),

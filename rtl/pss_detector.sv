@@ -22,6 +22,7 @@ module pss_detector
   input  logic [6:0]                       peak_window,
   output logic                             detect_valid,
   output logic [1:0]                       detect_nid2,
+  output logic                             detect_second,
   output logic [2:0]                       detect_hyp,
   output logic [15:0]                      detect_index,
   output logic [13:0]                      detect_timer,
@@ -551,6 +552,7 @@ module pss_detector
 
   always_ff @(posedge clk_emit) begin
     detect_nid2   <= emit_slot[2:1];
+    detect_second <= emit_slot[0];
     detect_hyp    <= peak_hyp[emit_slot];
     detect_index  <= window_index + 16'(peak_offset[emit_slot]);
     detect_timer  <= (timer_sum >= 14'(HALF_FRAME_SAMPLES)) ? timer_sum - 14'(HALF_FRAME_SAMPLES) : timer_sum;

@@ -13,6 +13,7 @@ module sss_detector
   // detections
   input  logic               detect_valid,
   input  logic [1:0]         detect_nid2,
+  input  logic               detect_second,
   input  logic [2:0]         detect_hyp,
   input  logic [15:0]        detect_index,
   input  logic [13:0]        detect_timer,
@@ -99,6 +100,7 @@ module sss_detector
     .clear             (enable_start),
     .detect_valid      (detect_valid),
     .detect_nid2       (detect_nid2),
+    .detect_second     (detect_second),
     .detect_hyp        (detect_hyp),
     .detect_index      (detect_index),
     .detect_timer      (detect_timer),

@@ -9,13 +9,16 @@
 // place is free. Members are kept in descending order of PSS metric, a
 // joining member going behind every member of equal metric.
 //
-// Each SSB index keeps the hypothesis, latest timing and timing span of the
-// last group whose capture ran to its end there. A detection's turn at its
-// index is that timing and hypothesis less its own, as one 17-bit number
-// modulo 2^17 with the hypothesis in the low bits, so the timing next after
-// the served group has the largest turn. A detection with the served
-// hypothesis and a timing within 4 samples of every timing of the served
-// group, or at an index with none served, has turn 0.
+// Each SSB index keeps the hypothesis, latest timing, timing span and
+// member peaks of the last group whose capture ran to its end there. A
+// peak is the NID2 and its rank in the window, strongest or runner-up. A
+// detection's turn at its index is that timing and hypothesis less its own,
+// as one 17-bit number modulo 2^17 with the hypothesis in the low bits, so
+// the timing next after the served group has the largest turn. A detection
+// that was one of the served group's peaks, with the served hypothesis and
+// a timing within 4 samples of every timing of the served group, or one at
+// an index with none served, has turn 0. A timing within 4 samples of the
+// served group that was not in its capture keeps its turn.
 // A group's priority is the largest turn of its members. A detection whose
 // turn exceeds the gathering group's priority at the group's SSB index
 // replaces the group. It also opens a group while the capture is held by a
@@ -33,6 +36,7 @@ module sss_intake
 
   input  logic        detect_valid,
   input  logic [1:0]  detect_nid2,
+  input  logic        detect_second,
   input  logic [2:0]  detect_hyp,
   input  logic [15:0] detect_index,
   input  logic [13:0] detect_timer,
@@ -81,6 +85,7 @@ module sss_intake
 
   logic        lookup_valid;
   logic [1:0]  lookup_nid2;
+  logic        lookup_second;
   logic [2:0]  lookup_hyp;
   logic [15:0] lookup_index;
   logic [22:0] lookup_metric;
@@ -105,6 +110,7 @@ module sss_intake
   always_ff @(posedge clk) begin
     if (detect_valid) begin
       lookup_nid2   <= detect_nid2;
+      lookup_second <= detect_second;
       lookup_hyp    <= detect_hyp;
       lookup_index  <= detect_index;
       lookup_metric <= detect_metric[22:0];
@@ -115,6 +121,7 @@ module sss_intake
   // the lookup result is registered before the group decision
   logic        incoming_valid;
   logic [1:0]  incoming_nid2;
+  logic        incoming_second;
   logic [2:0]  incoming_hyp;
   logic [15:0] incoming_index;
   logic [22:0] incoming_metric;
@@ -134,6 +141,7 @@ module sss_intake
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
       incoming_nid2   <= lookup_nid2;
+      incoming_second <= lookup_second;
       incoming_hyp    <= lookup_hyp;
       incoming_index  <= lookup_index;
       incoming_metric <= lookup_metric;
@@ -175,9 +183,11 @@ module sss_intake
   // then selected, since the SSB index comes late from the position lookup.
   // The served timing is the group's latest, and the limit is 4 less the
   // group's span, so a near timing lies within 4 samples of all members.
+  // Only a peak that was a member counts as served.
   logic [13:0]            served_timer [SSB_INDICES];
   logic [2:0]             served_limit [SSB_INDICES];
   logic [2:0]             served_hyp [SSB_INDICES];
+  logic [MEMBERS-1:0]     served_peaks [SSB_INDICES];
   logic [SSB_INDICES-1:0] served_valid;
   logic [16:0]            index_turn [SSB_INDICES];
   logic [16:0]            turn_next;
@@ -188,6 +198,7 @@ module sss_intake
     logic        near;
     assign distance          = peak_timer - served_timer[index];
     assign near              = (lookup_hyp == served_hyp[index])
+                             && served_peaks[index][{lookup_nid2, lookup_second}]
                              && ((distance <= 14'(served_limit[index])) || (distance >= 14'h3FFC));
     assign index_turn[index] = (served_valid[index] && !near)
                              ? {served_timer[index], served_hyp[index]} - {peak_timer, lookup_hyp}
@@ -216,6 +227,8 @@ module sss_intake
   logic [2:0]         anchor_ssb;
   logic signed [3:0]  offset_low;
   logic signed [3:0]  offset_high;
+  logic [MEMBERS-1:0] group_peaks;
+  logic [MEMBERS-1:0] incoming_peak;
   logic signed [3:0]  member_offset [MEMBERS];
   logic [22:0]        member_metric [MEMBERS];
   logic [1:0]         slot_nid2 [MEMBERS];
@@ -230,9 +243,10 @@ module sss_intake
   logic               drops;
   logic               incoming_capture_index;
 
-  assign offset      = anchor_moved ? previous_offset : anchor_offset;
-  assign span_low    = (offset < offset_low) ? offset : offset_low;
-  assign span_high   = (offset > offset_high) ? offset : offset_high;
+  assign offset        = anchor_moved ? previous_offset : anchor_offset;
+  assign incoming_peak = MEMBERS'(1) << {incoming_nid2, incoming_second};
+  assign span_low      = (offset < offset_low) ? offset : offset_low;
+  assign span_high     = (offset > offset_high) ? offset : offset_high;
 
   // The fit of a detection to the group is also formed a stage ahead, for
   // the group as the detection now deciding leaves it.
@@ -374,9 +388,11 @@ module sss_intake
       anchor_ssb   <= incoming_ssb;
       latest_timer <= incoming_timer;
       group_hyp    <= incoming_hyp;
+      group_peaks  <= incoming_peak;
       offset_low   <= 4'sd0;
       offset_high  <= 4'sd0;
     end else if (joins) begin
+      group_peaks <= group_peaks | incoming_peak;
       offset_low  <= span_low;
       offset_high <= span_high;
       if (offset > offset_high) begin
@@ -475,22 +491,24 @@ module sss_intake
 
   // The anchor of the group in the capture is kept from its take. An
   // abandoned group's record waits for a clock with no other record write.
-  logic [13:0] held_timer;
-  logic [13:0] held_latest;
-  logic [2:0]  held_limit;
-  logic [2:0]  held_ssb;
-  logic [2:0]  held_hyp;
-  logic [13:0] abandon_timer;
-  logic [2:0]  abandon_ssb;
-  logic [2:0]  abandon_hyp;
-  logic        abandon_pending;
-  logic        abandon_write;
+  logic [13:0]        held_timer;
+  logic [13:0]        held_latest;
+  logic [2:0]         held_limit;
+  logic [MEMBERS-1:0] held_peaks;
+  logic [2:0]         held_ssb;
+  logic [2:0]         held_hyp;
+  logic [13:0]        abandon_timer;
+  logic [2:0]         abandon_ssb;
+  logic [2:0]         abandon_hyp;
+  logic               abandon_pending;
+  logic               abandon_write;
 
   always_ff @(posedge clk) begin
     if (group_take) begin
       held_timer  <= anchor_timer;
       held_latest <= latest_timer;
       held_limit  <= 3'(4'sd4 - (offset_high - offset_low));
+      held_peaks  <= group_peaks;
       held_ssb    <= anchor_ssb;
       held_hyp    <= group_hyp;
     end
@@ -569,6 +587,7 @@ module sss_intake
       served_timer[held_ssb] <= held_latest;
       served_limit[held_ssb] <= held_limit;
       served_hyp[held_ssb]   <= held_hyp;
+      served_peaks[held_ssb] <= held_peaks;
     end
   end
 
