@@ -4,14 +4,16 @@
 # ============================================================================
 
 # Sign-off holds each port register of a clock within 0.5 ns of the mean
-# arrival of the clock's registers at the slow corner. The far-sink buffers
-# of the tree and eco stages (buffer_far_clock_sinks) stand beside their
-# register and add their own delay, which put four gain_word registers of
-# u_slice1 and u_slice2 0.653 ns after that mean in top-signoff-18. A
-# far-sink buffer that clocks a port register more than 0.30 ns after the
-# port registers' own mean on this stage's extraction is removed, and the
-# register takes the leaf buffer's net; the earliest port registers are
-# delayed. This runs after the setup rounds, in a session of its own.
+# arrival of all the clock's registers at the slow corner. The far-sink
+# buffers of the tree and eco stages (buffer_far_clock_sinks) stand beside
+# their register and add their own delay, which put four gain_word
+# registers of u_slice1 and u_slice2 0.653 ns after that mean in
+# top-signoff-18. A far-sink buffer that clocks a port register more than
+# 0.35 ns after that mean on this stage's extraction is removed, and the
+# register takes the leaf buffer's net; port registers more than 0.35 ns
+# before it are delayed. The 0.15 ns left to the limit covers the
+# difference between this extraction and sign-off's (0.08 ns on
+# top-route-16). This runs after the setup rounds, in a session of its own.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clock_report.tcl
@@ -24,13 +26,19 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
-# Port registers: clk_core registers that drive a functional output port
-# through buffers and inverters alone.
-proc port_clock_pins {} {
+# clk_core register clock pins by name
+proc register_clock_pins {} {
   set registers {}
   foreach pin [all_registers -clock clk_core -clock_pins] {
     dict set registers [get_full_name $pin] $pin
   }
+  return $registers
+}
+
+# Port registers: clk_core registers that drive a functional output port
+# through buffers and inverters alone.
+proc port_clock_pins {} {
+  set registers [register_clock_pins]
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     # scan outputs are held out of the functional mode
@@ -56,8 +64,8 @@ proc port_clock_pins {} {
   return $found
 }
 
-# Slow-corner clock arrival of each port register and their mean, in ns
-proc port_arrivals {pins} {
+# Slow-corner clock arrival of each register and their mean, in ns
+proc clock_arrivals {pins} {
   set arrivals {}
   set total 0.0
   dict for {name pin} $pins {
@@ -76,10 +84,12 @@ proc port_arrivals {pins} {
   return [list $arrivals [expr {$total / [dict size $arrivals]}]]
 }
 
-set margin 0.30
+set margin 0.35
 set pins [port_clock_pins]
-lassign [port_arrivals $pins] arrivals mean
-puts [format "port_skew: %d port registers, %d with an arrival, mean %.3f ns" [dict size $pins] [dict size $arrivals] $mean]
+lassign [clock_arrivals $pins] arrivals port_mean
+lassign [clock_arrivals [register_clock_pins]] unused mean
+puts [format "port_skew: %d port registers, %d with an arrival, mean %.3f ns; mean of all clk_core registers %.3f ns" \
+  [dict size $pins] [dict size $arrivals] $port_mean $mean]
 
 # ----------------------------------------------------------------------------
 # Far-sink buffers behind late port registers
@@ -114,15 +124,11 @@ puts "port_skew: [llength $removed] far-sink buffers removed ($removed)"
 # ----------------------------------------------------------------------------
 # Delay in front of early port registers
 # ----------------------------------------------------------------------------
-# Port registers more than 0.15 ns before the port registers' mean (those
-# of u_slice0 and u_slice3) get two buffers in front of them on their leaf
-# net, about 0.28 ns. Sign-off measures port skew against the mean of every
-# clk_core register, which these buffers do not move, so they do not change
-# its reading.
-set early_margin 0.15
+# Port registers more than 0.35 ns before the mean get two buffers in
+# front of them on their leaf net, about 0.28 ns.
 set early {}
 dict for {name arrival} $arrivals {
-  if {$mean - $arrival <= $early_margin} {
+  if {$mean - $arrival <= $margin} {
     continue
   }
   set iterm [sta::sta_to_db_pin [dict get $pins $name]]
@@ -170,10 +176,11 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 set pins [port_clock_pins]
-lassign [port_arrivals $pins] arrivals mean
+lassign [clock_arrivals $pins] arrivals port_mean
+lassign [clock_arrivals [register_clock_pins]] unused mean
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-puts [format "port_skew: port registers from %.3f to %+.3f ns about the mean on the new extraction" \
+puts [format "port_skew: port registers from %.3f to %+.3f ns about the registers' mean on the new extraction" \
   [expr {$earliest - $mean}] [expr {$latest - $mean}]]
 foreach name [lsort [dict keys $arrivals]] {
   puts [format "port_skew:   %-44s %+.3f" $name [expr {[dict get $arrivals $name] - $mean}]]
