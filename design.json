@@ -98,7 +98,8 @@
       "+test=registers",
       "+test=peak_window",
       "+test=turns",
-      "+test=beside"
+      "+test=beside",
+      "+test=chain"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1031,6 +1031,129 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // chain: the middle timing of a chain of three served in turn
+  // --------------------------------------------------------------------------
+
+  // Partition 0 holds PCI 944, 39, 298 and 309 with their peaks at timer
+  // 1234, 1237, 1240 and 1252 (SSB index 1), partition 1 PCI 917, 888, 871
+  // and 864 at 3154, 3158, 3160 and 3170 (SSB index 3). The middle timing
+  // can share a capture with either neighbour, and the outer two of the
+  // chain are more than 4 samples apart. A middle timing dropped from a
+  // served capture keeps its turn, so each PCI must be reported, with a
+  // count of 1, at least once in every 4 bursts. The detection chain decides
+  // every capture, and DROPS and RECORDED follow it after every burst.
+  localparam int CHAIN_PARTITIONS = 2;
+  localparam int CHAIN_TIMINGS    = 4;
+  localparam int CHAIN_BURSTS     = 8;
+  localparam int CHAIN_SPAN       = 4;
+
+  task automatic run_chain();
+    int          tolerance [CHAIN_PARTITIONS] = '{21, 19};
+    logic [23:0] threshold [CHAIN_PARTITIONS] = '{24'h439800, 24'h43B000};
+    int          index [CHAIN_PARTITIONS] = '{1, 3};
+    int          pcis [CHAIN_PARTITIONS][$];
+    int          drops_base [CHAIN_PARTITIONS];
+    int          first_word [CHAIN_PARTITIONS];
+    bit          reported [CHAIN_PARTITIONS][CHAIN_BURSTS][CHAIN_TIMINGS];
+    logic [31:0] drops;
+    logic [31:0] recorded;
+    logic [31:0] head;
+    string       what;
+    string       listed;
+    bit          seen;
+    int          reports;
+
+    load_case("chain");
+    for (int p = 0; p < CHAIN_PARTITIONS; p++) begin
+      for (int c = 0; c < case_cells; c++)
+        if (cell_band[c] == p)
+          pcis[p].push_back(cell_pci[c]);
+      if (pcis[p].size() != CHAIN_TIMINGS)
+        fail($sformatf("bench: chain case has %0d cells on band %0d, expected %0d", pcis[p].size(), p,
+                       CHAIN_TIMINGS));
+    end
+
+    // SSB_TOLERANCE 21 and 19, L = 4. Partition 0 detects all four peaks
+    // at PSS_THRESHOLD 19 and partition 1 at 22. At 20 and 23 the weakest
+    // peak, PCI 298 and PCI 864, stays below the threshold.
+    for (int p = 0; p < CHAIN_PARTITIONS; p++) begin
+      band_l8[p] = 1'b0;
+      band_pss_threshold[p] = threshold[p];
+    end
+    reader_on = 1'b1;
+    start_bands(64, 1'b0);
+    hold_bands();
+    for (int p = 0; p < CHAIN_PARTITIONS; p++) begin
+      band_write(p, SSB_TOLERANCE, 32'(tolerance[p]));
+      band_write(p, SSS_THRESHOLD, {8'h0, SSS_THRESHOLD_RESET});
+    end
+    release_bands();
+    for (int p = 0; p < CHAIN_PARTITIONS; p++) begin
+      reg_write(band_address(p, DROPS), 32'h0);
+      drops_base[p] = chain_drops[p];
+    end
+
+    round_chain_decides = 1'b1;
+    for (int burst = 0; burst < CHAIN_BURSTS; burst++) begin
+      note($sformatf("chain burst %0d", burst));
+      round_cells_from_case(8'h01);
+      foreach (round_cells[k])
+        round_cells[k].index = index[round_cells[k].band];
+      play_round(round_start_line(0, round_lead()), round_end_line(0), 40000);
+      for (int p = 0; p < CHAIN_PARTITIONS; p++)
+        first_word[p] = word_log[p].size();
+      run_burst();
+      drain_reports(2000);
+
+      for (int p = 0; p < CHAIN_PARTITIONS; p++) begin
+        what = $sformatf("chain partition %0d burst %0d", p, burst);
+        chain_registers_check(p, drops_base[p], what);
+
+        // reports of the burst, each with its own sums
+        for (int c = 0; c < CHAIN_TIMINGS; c++)
+          reported[p][burst][c] = 1'b0;
+        listed = "";
+        for (int w = first_word[p]; w < word_log[p].size(); w++) begin
+          head = word_log[p][w];
+          if (head[31:29] != 3'd1)
+            continue;
+          if (int'(head[16:14]) != index[p] || head[13:0] != 14'd1)
+            fail($sformatf("%s: reports PCI %0d SSB %0d count %0d, expected SSB %0d and count 1", what,
+                           head[26:17], head[16:14], head[13:0], index[p]));
+          for (int c = 0; c < CHAIN_TIMINGS; c++)
+            if (int'(head[26:17]) == pcis[p][c])
+              reported[p][burst][c] = 1'b1;
+          listed = {listed, $sformatf(" %0d", head[26:17])};
+        end
+        reg_read(band_address(p, DROPS), drops);
+        reg_read(band_address(p, RECORDED), recorded);
+        $display("summary [%s]: partition %0d burst %0d, PCIs reported:%s, DROPS %0d, RECORDED %08h", test_name, p,
+                 burst, listed, drops[15:0], recorded);
+      end
+    end
+    round_chain_decides = 1'b0;
+
+    // every PCI in every 4 bursts
+    for (int p = 0; p < CHAIN_PARTITIONS; p++) begin
+      reports = 0;
+      for (int start = 0; start + CHAIN_SPAN <= CHAIN_BURSTS; start++)
+        for (int c = 0; c < CHAIN_TIMINGS; c++) begin
+          seen = 1'b0;
+          for (int burst = start; burst < start + CHAIN_SPAN; burst++)
+            seen |= reported[p][burst][c];
+          if (!seen)
+            fail($sformatf("partition %0d: PCI %0d not reported in bursts %0d to %0d", p, pcis[p][c], start,
+                           start + CHAIN_SPAN - 1));
+        end
+      for (int burst = 0; burst < CHAIN_BURSTS; burst++)
+        for (int c = 0; c < CHAIN_TIMINGS; c++)
+          reports += reported[p][burst][c];
+      $display("summary [%s]: partition %0d, PCIs %0d, %0d, %0d and %0d, %0d reports in %0d bursts", test_name, p,
+               pcis[p][0], pcis[p][1], pcis[p][2], pcis[p][3], reports, CHAIN_BURSTS);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // hypotheses: cells at every hypothesis centre, midpoint and edge
   // --------------------------------------------------------------------------
 
@@ -2536,7 +2659,7 @@
     bench_ready = 1'b1;
     case (test_name)
       "workload", "core_reset", "apb_reset", "collisions", "hypotheses", "loop_params", "queue_full",
-      "registers", "peak_window", "crowd_phases", "turns", "beside": ;
+      "registers", "peak_window", "crowd_phases", "turns", "beside", "chain": ;
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
         finish_run();
@@ -2636,6 +2759,14 @@
     wait (bench_ready);
     if (test_name == "beside") begin
       run_beside();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "chain") begin
+      run_chain();
       finish_run();
     end
   end

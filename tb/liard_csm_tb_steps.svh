@@ -446,10 +446,12 @@
       history.push_back('{detect_model[p].decimated_count() + 1, value});
   endfunction
 
-  // A detection as the PSS detector sends it
+  // A detection as the PSS detector sends it. Its peak is the window's
+  // kept slot, 2 NID2 + 1 for a runner-up.
   typedef struct {
     int          index;
     int          nid2;
+    int          peak;
     int          hypothesis;
     logic [23:0] metric;
     int          timer;
@@ -463,6 +465,7 @@
   typedef struct {
     detection_t members[$];
     int         offsets[$];
+    bit [5:0]   peaks;
     int         anchor;
     int         anchor_timer;
     int         latest_timer;
@@ -476,12 +479,13 @@
   } group_t;
 
   // last capture that ran to its end at an SSB index: its latest timing,
-  // 4 less its timing span, and its hypothesis
+  // 4 less its timing span, its hypothesis and its member peaks
   typedef struct {
-    bit valid;
-    int timer;
-    int limit;
-    int hypothesis;
+    bit       valid;
+    int       timer;
+    int       limit;
+    int       hypothesis;
+    bit [5:0] peaks;
   } served_t;
 
   // RECORDED as the intake writes it
@@ -508,7 +512,7 @@
 
   function automatic void chain_reset(input int p);
     for (int index = 0; index < 8; index++)
-      chain_served[p][index] = '{1'b0, 0, 0, 0};
+      chain_served[p][index] = '{1'b0, 0, 0, 0, 6'h0};
     chain_recorded[p] = '{1'b0, 0, 0, 0};
     chain_drops[p] = 0;
     chain_resume[p] = 0;
@@ -617,7 +621,7 @@
     last = -1;
     foreach (kept[k])
       if (kept[k].valid) begin
-        window.push_back('{kept[k].index, k / 2, kept[k].hypothesis, kept[k].metric, timer_at(p, kept[k].index),
+        window.push_back('{kept[k].index, k / 2, k, kept[k].hypothesis, kept[k].metric, timer_at(p, kept[k].index),
                            csm_detect_model_pkg::ssb_index_of(timer_at(p, kept[k].index), band_l8[p],
                                                               band_tolerance[p]), 1'b0});
         last = window.size() - 1;
@@ -628,8 +632,10 @@
 
   // Turn of a detection at its SSB index: the served timing and hypothesis
   // less its own, as one 17-bit number with the hypothesis in the low 3
-  // bits. A timing within 4 samples of every timing of the served group
-  // with its hypothesis, or an index with none served, has turn 0.
+  // bits. A detection whose peak was a member of the served group, with its
+  // hypothesis and a timing within 4 samples of every timing of the group,
+  // or one at an index with none served, has turn 0. A timing beside the
+  // served group that was not in its capture keeps its turn.
   function automatic int chain_turn(input int p, input detection_t detection);
     served_t     served;
     logic [13:0] distance;
@@ -638,7 +644,8 @@
     distance = 14'(detection.timer - served.timer);
     if (!served.valid)
       return 0;
-    if (served.hypothesis == detection.hypothesis && (distance <= 14'(served.limit) || distance >= 14'h3FFC))
+    if (served.hypothesis == detection.hypothesis && served.peaks[detection.peak] &&
+        (distance <= 14'(served.limit) || distance >= 14'h3FFC))
       return 0;
     turn = 17'(8 * served.timer + served.hypothesis) - 17'(8 * detection.timer + detection.hypothesis);
     return int'(turn);
@@ -657,6 +664,7 @@
     group_t group;
     group.members = '{detection};
     group.offsets = '{0};
+    group.peaks = 6'(1 << detection.peak);
     group.anchor = detection.index;
     group.anchor_timer = detection.timer;
     group.latest_timer = detection.timer;
@@ -708,7 +716,7 @@
         chain_busy[p] = 1'b0;
         chain_served[p][chain_capture[p].ssb] = '{1'b1, chain_capture[p].latest_timer,
                                                   4 - (chain_capture[p].high - chain_capture[p].low),
-                                                  chain_capture[p].hypothesis};
+                                                  chain_capture[p].hypothesis, chain_capture[p].peaks};
       end
     end
     if (!chain_busy[p] && chain_waiting[p]) begin
@@ -780,6 +788,7 @@
                   rank++;
               group.members.insert(rank, window[k]);
               group.offsets.insert(rank, offset);
+              group.peaks[window[k].peak] = 1'b1;
               if (offset > group.high)
                 group.latest_timer = window[k].timer;
               group.low = low;

@@ -14,7 +14,7 @@ design_dir=${BENCH_RTL:-$root/rtl}
 package=${BENCH_PACKAGE:-$design_dir/csm_pkg.sv}
 run_root=${BENCH_RUN_ROOT:-$root}
 
-runs=(workload core_reset apb_reset collisions hypotheses loop_params queue_full registers peak_window turns beside)
+runs=(workload core_reset apb_reset collisions hypotheses loop_params queue_full registers peak_window turns beside chain)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

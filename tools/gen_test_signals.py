@@ -487,6 +487,26 @@ def build_cases(num_hyp):
         band(750_000, 36.0, []),
         band(-3_050_000, 36.0, []),
     ]
+
+    # Four clean cells at one SSB position in noise of 1 LSB, a chain of
+    # three timings within 6 samples and a fourth beyond them. Band 0 (played
+    # at SSB index 1) peaks 0, 3, 6 and 18 samples after the position, band 1
+    # (played at SSB index 3) 0, 4, 6 and 16. The middle timing and the
+    # fourth share NID2 0. Every RE is 25 LSB, since at 26 LSB and above the
+    # four overlapping SSBs clip.
+    power = 10.0 * np.log10(240 * 25.0 ** 2)
+    cases["chain"] = [
+        band(3_300_000, 0.0, [cell(944, 0, power, 0, 0),
+                              cell(39, 0, power, 0, 3 * DECIMATION),
+                              cell(298, 0, power, 0, 6 * DECIMATION),
+                              cell(309, 0, power, 0, 18 * DECIMATION)]),
+        band(-5_000_000, 0.0, [cell(917, 0, power, 0, 0),
+                               cell(888, 0, power, 0, 4 * DECIMATION),
+                               cell(871, 0, power, 0, 6 * DECIMATION),
+                               cell(864, 0, power, 0, 16 * DECIMATION)]),
+        band(750_000, 36.0, []),
+        band(-3_050_000, 36.0, []),
+    ]
     return cases
 
 

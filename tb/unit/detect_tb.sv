@@ -62,6 +62,7 @@ module detect_tb;
   logic [NUM_CORRELATORS-1:0][19:0] correlation_im;
   logic             detect_valid;
   logic [1:0]       detect_nid2;
+  logic             detect_second;
   logic [2:0]       detect_hyp;
   logic [15:0]      detect_index;
   logic [13:0]      detect_timer;
@@ -125,6 +126,7 @@ module detect_tb;
     .peak_window       (7'(peak_window)),
     .detect_valid      (detect_valid),
     .detect_nid2       (detect_nid2),
+    .detect_second     (detect_second),
     .detect_hyp        (detect_hyp),
     .detect_index      (detect_index),
     .detect_timer      (detect_timer),
@@ -246,6 +248,7 @@ module detect_tb;
 
   typedef struct {
     int          nid2;
+    int          second;
     int          hyp;
     int          index;
     logic [23:0] metric;
@@ -259,6 +262,7 @@ module detect_tb;
   int         window_length;
   detection_t expected [$];
   int         detections_seen = 0;
+  int         runner_ups_seen = 0;
 
   function automatic void model_reset_window();
     window_open = 0;
@@ -328,6 +332,7 @@ module detect_tb;
         for (int p = 0; p < 2; p++) begin
           if (peaks[nid2][p].valid) begin
             entry.nid2      = nid2;
+            entry.second    = p;
             entry.hyp       = peaks[nid2][p].hyp;
             entry.index     = peaks[nid2][p].index;
             entry.metric    = peaks[nid2][p].metric;
@@ -472,6 +477,11 @@ module detect_tb;
                 && detect_timer == 14'(detection_timing(entry.index)),
                 $sformatf("detection nid2 %0d hyp %0d index %0d, model %0d %0d %0d",
                           detect_nid2, detect_hyp, detect_index, entry.nid2, entry.hyp, entry.index));
+          // the rank of the peak within its NID2
+          check(detect_second == 1'(entry.second),
+                $sformatf("detection nid2 %0d index %0d: second %0d, model %0d", detect_nid2, detect_index,
+                          detect_second, entry.second));
+          runner_ups_seen += entry.second;
           check(newest - entry.end_index <= 4, "detection within 4 slots of the window end");
           begin
             burst_t seen;
@@ -620,8 +630,8 @@ module detect_tb;
     check(expected.size() == 0, $sformatf("%0d model detections not seen", expected.size()));
     check_required();
     $display("FIGURE slot_cycles %0d", max_slot_cycles);
-    $display("checks: %0d stream beats, %0d energies, %0d correlation sets, %0d detections",
-             stream_checks, energy_checks, correlation_checks, detections_seen);
+    $display("checks: %0d stream beats, %0d energies, %0d correlation sets, %0d detections, %0d runner-ups",
+             stream_checks, energy_checks, correlation_checks, detections_seen, runner_ups_seen);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -15,7 +15,7 @@ module sss_tb;
   localparam real PI            = 3.14159265358979323846;
   localparam int  SLOT_CLOCKS   = 60;
   localparam int  HALF_FRAME    = 9600;
-  localparam int  RECORD_LENGTH = 162 * 9600;
+  localparam int  RECORD_LENGTH = 418 * 9600;
   localparam int  RSSI_ADVANCE  = 106;
   localparam int  SSS_OFFSET    = 147;
   // the specification allows 0.5 dB; the datapath stays within 0.02 dB, and
@@ -50,6 +50,7 @@ module sss_tb;
   logic             enable_start = 1'b0;
   logic             detect_valid = 1'b0;
   logic [1:0]       detect_nid2 = '0;
+  logic             detect_second = 1'b0;
   logic [2:0]       detect_hyp = '0;
   logic [15:0]      detect_index = '0;
   logic [13:0]      detect_timer = '0;
@@ -97,6 +98,7 @@ module sss_tb;
     .enable_start      (enable_start),
     .detect_valid      (detect_valid),
     .detect_nid2       (detect_nid2),
+    .detect_second     (detect_second),
     .detect_hyp        (detect_hyp),
     .detect_index      (detect_index),
     .detect_timer      (detect_timer),
@@ -795,12 +797,22 @@ module sss_tb;
     @(posedge clk);
   endtask
 
+  // A window lists its detections as the PSS detector sends them, NID2
+  // ascending and the strongest peak of a NID2 ahead of its runner-up.
+  function automatic bit second_of(input window_t window, input int member);
+    for (int earlier = 0; earlier < member; earlier++) begin
+      if (window.detections[earlier].nid2 == window.detections[member].nid2) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic send_window(input window_t window);
     wait_index(window.deliver_index);
     @(posedge clk);
     foreach (window.detections[member]) begin
       detect_valid <= 1'b1;
       detect_nid2  <= 2'(window.detections[member].nid2);
+      detect_second <= second_of(window, member);
       detect_hyp   <= 3'(window.detections[member].hyp);
       detect_index <= 16'(window.detections[member].index);
       detect_timer <= 14'(timer_of(window.detections[member].index));
@@ -973,33 +985,104 @@ module sss_tb;
     return 3 * ((29 + 41 * (3 * scene + timing)) % 336) + beside_nid2(scene, timing);
   endfunction
 
-  // served latest timing, limit and hypothesis per SSB index, timer -1 when none
-  int rule_served_timer [8];
-  int rule_served_limit [8];
-  int rule_served_hyp [8];
+  // Four timings T1 < T2 < T3 < T4 at one SSB index in every burst: T2 can
+  // share a capture with T1 or with T3 but T1 and T3 cannot share one, and
+  // T4 stands alone after T3. Two of the four have one NID2, the weaker
+  // 0.5 dB down and sent second. Sixteen timings at SSB indices 0 to 3 with
+  // NID2 2, 0, 1, 0, T4 the weaker; then the same timings with other NID2
+  // or with T2 the weaker. One window per burst for 8 bursts, each scene
+  // from a restart.
+  localparam int CHAIN_TIMINGS  = 16;
+  localparam int CHAIN_SCENES   = 2 * CHAIN_TIMINGS;
+  localparam int CHAIN_BURSTS   = 8;
+  localparam int CHAIN_FIRST    = BESIDE_FIRST + BESIDE_BURSTS * BESIDE_SCENES;
+  localparam int CHAIN_SECOND [CHAIN_TIMINGS] = '{2, 3, 3, 4, 2, 4, 3, 4, 4, 2, 4, 3, 3, 2, 4, 3};
+  localparam int CHAIN_THIRD [CHAIN_TIMINGS]  = '{3, 3, 2, 2, 4, 1, 4, 3, 4, 3, 1, 2, 3, 4, 4, 4};
+  localparam int CHAIN_FOURTH [CHAIN_TIMINGS] = '{5, 12, 6, 10, 7, 8, 9, 11, 12, 8, 5, 12, 6, 10, 5, 7};
+  localparam int CHAIN_VARIANTS = 5;
+  localparam int CHAIN_NID2 [CHAIN_VARIANTS][4] = '{'{2, 0, 1, 0}, '{0, 1, 2, 0}, '{1, 2, 0, 0}, '{2, 0, 1, 0},
+                                                    '{1, 0, 0, 2}};
+  localparam int CHAIN_WEAKER [CHAIN_VARIANTS]  = '{3, 3, 3, 1, 2};
 
-  function automatic int rule_turn(input int ssb, input int index, input int hyp);
+  // scenes 1 and 3 take the PCIs, SSB indices and timers of two known
+  // cases of four colliding cells
+  localparam int CHAIN_CASE_PCI [2][4] = '{'{944, 39, 298, 309}, '{917, 888, 871, 864}};
+
+  localparam real         CHAIN_WEAKER_AMPLITUDE = STRONG / 1.0593;
+  localparam logic [23:0] CHAIN_METRIC           = 24'h4A8000;
+  localparam logic [23:0] CHAIN_WEAKER_METRIC    = 24'h49E429;
+
+  window_t chain_windows [$];
+
+  function automatic int chain_variant(input int scene);
+    return (scene < CHAIN_TIMINGS) ? 0 : 1 + (scene / 4) % 4;
+  endfunction
+
+  function automatic int chain_offset(input int scene, input int timing);
+    int set;
+    set = scene % CHAIN_TIMINGS;
+    case (timing)
+      0:       return 0;
+      1:       return CHAIN_SECOND[set];
+      2:       return CHAIN_SECOND[set] + CHAIN_THIRD[set];
+      default: return CHAIN_SECOND[set] + CHAIN_THIRD[set] + CHAIN_FOURTH[set];
+    endcase
+  endfunction
+
+  function automatic int chain_nid2(input int scene, input int timing);
+    return CHAIN_NID2[chain_variant(scene)][timing];
+  endfunction
+
+  function automatic bit chain_weaker(input int scene, input int timing);
+    return timing == CHAIN_WEAKER[chain_variant(scene)];
+  endfunction
+
+  function automatic string chain_name(input int scene);
+    return $sformatf("chain 0 %0d %0d %0d NID2 %0d%0d%0d%0d weaker T%0d", chain_offset(scene, 1),
+                     chain_offset(scene, 2), chain_offset(scene, 3), chain_nid2(scene, 0), chain_nid2(scene, 1),
+                     chain_nid2(scene, 2), chain_nid2(scene, 3), CHAIN_WEAKER[chain_variant(scene)] + 1);
+  endfunction
+
+  // NID1 distinct over the scenes but for the two known cases
+  function automatic int chain_pci(input int scene, input int timing);
+    if (scene == 1) return CHAIN_CASE_PCI[0][timing];
+    if (scene == 3) return CHAIN_CASE_PCI[1][timing];
+    return 3 * ((31 + 53 * (4 * scene + timing)) % 336) + chain_nid2(scene, timing);
+  endfunction
+
+  // served latest timing, limit, hypothesis and member peaks per SSB index,
+  // timer -1 when none; a peak's bit is 2 NID2 + second
+  int         rule_served_timer [8];
+  int         rule_served_limit [8];
+  int         rule_served_hyp [8];
+  logic [5:0] rule_served_peaks [8];
+
+  // turn 0 only for a peak of the served group near every served timing
+  function automatic int rule_turn(input int ssb, input int index, input int hyp, input int peak);
     int distance;
     if (rule_served_timer[ssb] < 0) return 0;
     distance = (timer_of(index) - rule_served_timer[ssb]) & 32'h3FFF;
-    if ((hyp == rule_served_hyp[ssb]) && ((distance <= rule_served_limit[ssb]) || (distance >= 32'h3FFC))) return 0;
+    if ((hyp == rule_served_hyp[ssb]) && rule_served_peaks[ssb][peak]
+        && ((distance <= rule_served_limit[ssb]) || (distance >= 32'h3FFC))) return 0;
     return ((8 * rule_served_timer[ssb] + rule_served_hyp[ssb]) - (8 * timer_of(index) + hyp)) & 32'h1FFFF;
   endfunction
 
   typedef struct {
-    int part;
-    int members [2 * NUM_NID2];
-    int count;
-    int anchor;
-    int hyp;
-    int low;
-    int high;
-    int largest_turn;
+    int         part;
+    int         members [2 * NUM_NID2];
+    int         count;
+    int         anchor;
+    int         hyp;
+    int         low;
+    int         high;
+    int         largest_turn;
+    logic [5:0] peaks;
   } rule_group_t;
 
   function automatic rule_group_t rule_open(input int part, input int member, input detection_t detection,
-                                            input int turn);
+                                            input int turn, input int peak);
     rule_group_t group;
+    group.peaks = 6'(1) << peak;
     group.part = part;
     group.members[0] = member;
     group.count = 1;
@@ -1036,21 +1119,24 @@ module sss_tb;
       foreach (list[part].detections[member]) begin
         detection_t detection;
         int         turn;
+        int         peak;
         detection = list[part].detections[member];
-        turn = rule_turn(ssb, detection.index, detection.hyp);
+        peak = 2 * detection.nid2 + int'(second_of(list[part], member));
+        turn = rule_turn(ssb, detection.index, detection.hyp, peak);
         if (!gathering && (!busy || (turn > capture.largest_turn))) begin
           gathering = 1'b1;
-          group = rule_open(part, member, detection, turn);
+          group = rule_open(part, member, detection, turn, peak);
         end else if (gathering && rule_fits(group, detection)) begin
           group.members[group.count] = member;
           group.count++;
+          group.peaks[peak] = 1'b1;
           if (detection.index < group.low) group.low = detection.index;
           if (detection.index > group.high) group.high = detection.index;
           if (turn > group.largest_turn) group.largest_turn = turn;
         end else if (gathering && (turn > group.largest_turn)) begin
           list[part].drops += group.count;
           list[part].recorded = group.anchor;
-          group = rule_open(part, member, detection, turn);
+          group = rule_open(part, member, detection, turn, peak);
         end else begin
           list[part].drops++;
           list[part].recorded = detection.index;
@@ -1077,6 +1163,7 @@ module sss_tb;
       rule_served_timer[ssb] = timer_of(capture.high);
       rule_served_limit[ssb] = 4 - (capture.high - capture.low);
       rule_served_hyp[ssb] = capture.hyp;
+      rule_served_peaks[ssb] = capture.peaks;
     end
   endfunction
 
@@ -1120,12 +1207,12 @@ module sss_tb;
 
     // half frame 2: two NID2 sharing a capture 10, 6 and 3 dB apart; the
     // weaker cell needs the stronger one cancelled
-    add_cell(frame[1] + ssb_peak(1), STRONG, centre_hz, 158, 0);
-    add_cell(frame[1] + ssb_peak(1) + 2, STRONG / 3.1623, centre_hz, 171, 1);
+    add_cell(frame[1] + ssb_peak(1), STRONG, centre_hz, 158, 1);
+    add_cell(frame[1] + ssb_peak(1) + 2, STRONG / 3.1623, centre_hz, 171, 0);
     add_cell(frame[1] + ssb_peak(2), STRONG, centre_hz, 11, 0);
     add_cell(frame[1] + ssb_peak(2) + 2, STRONG / 1.9953, centre_hz, 48, 1);
-    add_cell(frame[1] + ssb_peak(4), STRONG, centre_hz, 83, 0);
-    add_cell(frame[1] + ssb_peak(4) + 2, STRONG / 1.4125, centre_hz, 104, 1);
+    add_cell(frame[1] + ssb_peak(4), STRONG, centre_hz, 83, 1);
+    add_cell(frame[1] + ssb_peak(4) + 2, STRONG / 1.4125, centre_hz, 104, 0);
 
     // half frames 2 and 3 (burst 1): repeated cell, collision with a served timing
     for (int repeat_frame = 1; repeat_frame < 3; repeat_frame++) begin
@@ -1293,6 +1380,43 @@ module sss_tb;
         beside_windows.push_back(list[0]);
       end
     end
+    for (int scene = 0; scene < CHAIN_SCENES; scene++) begin
+      int ssb;
+      ssb = scene % 4;
+      foreach (rule_served_timer[index]) rule_served_timer[index] = -1;
+      for (int burst = 0; burst < CHAIN_BURSTS; burst++) begin
+        int      peak;
+        window_t list [$];
+        peak = (CHAIN_FIRST + CHAIN_BURSTS * scene + burst) * HALF_FRAME + ssb_peak(ssb);
+        window = window_of($sformatf("%s, %0d", chain_name(scene), burst), peak + COLLIDE_WINDOW + 2, 0,
+                           CENTRE_HYP);
+        for (int timing = 0; timing < 4; timing++) begin
+          int pci;
+          pci = chain_pci(scene, timing);
+          add_cell(peak + chain_offset(scene, timing), chain_weaker(scene, timing) ? CHAIN_WEAKER_AMPLITUDE : STRONG,
+                   centre_hz, pci / 3, pci % 3);
+        end
+
+        // NID2 in ascending order, the stronger of a NID2 first
+        for (int nid2 = 0; nid2 < 3; nid2++) begin
+          for (int rank = 0; rank < 2; rank++) begin
+            for (int timing = 0; timing < 4; timing++) begin
+              if ((chain_nid2(scene, timing) == nid2) && (chain_weaker(scene, timing) == (rank == 1))) begin
+                detection_t entry;
+                entry = detection(nid2, CENTRE_HYP, peak + chain_offset(scene, timing), 1'b0,
+                                  chain_pci(scene, timing));
+                entry.metric = chain_weaker(scene, timing) ? CHAIN_WEAKER_METRIC : CHAIN_METRIC;
+                window.detections.push_back(entry);
+              end
+            end
+          end
+        end
+        list.delete();
+        list.push_back(window);
+        rule_windows(list, ssb);
+        chain_windows.push_back(list[0]);
+      end
+    end
     quantize(8.0);
 
     // windows of half frame 1
@@ -1371,10 +1495,11 @@ module sss_tb;
       end
     end
 
-    // the weaker detection arrives first and is searched second
+    // the weaker detection, of the lower NID2, arrives first and is
+    // searched second
     window = window_of("10 dB", frame[1] + ssb_peak(1) + 64, frame[1] + ssb_peak(1), CENTRE_HYP);
-    window.detections.push_back(detection(1, CENTRE_HYP, frame[1] + ssb_peak(1) + 2, 1'b1, 514));
-    window.detections.push_back(detection(0, CENTRE_HYP, frame[1] + ssb_peak(1), 1'b1, 474));
+    window.detections.push_back(detection(0, CENTRE_HYP, frame[1] + ssb_peak(1) + 2, 1'b1, 513));
+    window.detections.push_back(detection(1, CENTRE_HYP, frame[1] + ssb_peak(1), 1'b1, 475));
     window.detections[0].metric = 24'h478000;
     window.detections[1].metric = 24'h4A8000;
     windows.push_back(window);
@@ -1385,8 +1510,8 @@ module sss_tb;
     window.detections[1].metric = 24'h48C000;
     windows.push_back(window);
     window = window_of("3 dB", frame[1] + ssb_peak(4) + 64, frame[1] + ssb_peak(4), CENTRE_HYP);
-    window.detections.push_back(detection(1, CENTRE_HYP, frame[1] + ssb_peak(4) + 2, 1'b1, 313));
-    window.detections.push_back(detection(0, CENTRE_HYP, frame[1] + ssb_peak(4), 1'b1, 249));
+    window.detections.push_back(detection(0, CENTRE_HYP, frame[1] + ssb_peak(4) + 2, 1'b1, 312));
+    window.detections.push_back(detection(1, CENTRE_HYP, frame[1] + ssb_peak(4), 1'b1, 250));
     window.detections[0].metric = 24'h498000;
     window.detections[1].metric = 24'h4A8000;
     windows.push_back(window);
@@ -1397,7 +1522,9 @@ module sss_tb;
     windows.push_back(window);
 
     // a seventh detection finds no member place; the echoes 6 dB down
-    // resolve once the cells searched before them are cancelled
+    // resolve once the cells searched before them are cancelled. The
+    // seventh, beyond the six the PSS detector sends, is the one detection
+    // out of the detector's order.
     window = window_of("six members", frame[2] + ssb_peak(2) + 64, frame[2] + ssb_peak(2), CENTRE_HYP);
     window.deadline = 1200;
     window.detections.push_back(detection(0, CENTRE_HYP, frame[2] + ssb_peak(2), 1'b1, 30));
@@ -1434,6 +1561,7 @@ module sss_tb;
     end
     foreach (collide_windows[index]) model_window(collide_windows[index]);
     foreach (beside_windows[index]) model_window(beside_windows[index]);
+    foreach (chain_windows[index]) model_window(chain_windows[index]);
 
     // reset and start
     repeat (5) @(posedge clk);
@@ -1806,6 +1934,77 @@ module sss_tb;
         end
       end
       $display("%s over %0d bursts: %0d checks failed", beside_name(scene), BESIDE_BURSTS, failed - failed_before);
+    end
+
+    // four timings at one SSB index, each scene from a restart
+    next = 0;
+    for (int scene = 0; scene < CHAIN_SCENES; scene++) begin
+      int failed_before;
+      bit reported [CHAIN_BURSTS][4];
+      failed_before = failed;
+      enable_start <= 1'b1;
+      @(posedge clk);
+      enable_start <= 1'b0;
+      for (int burst = 0; burst < CHAIN_BURSTS; burst++) begin
+        window_t current;
+        int      base;
+        int      dropped_before;
+        int      cells_due;
+        current = chain_windows[next];
+        base = (CHAIN_FIRST + CHAIN_BURSTS * scene + burst) * HALF_FRAME;
+        dropped_before = int'(drop_count);
+        skip_to(current.deliver_index - COLLIDE_WINDOW - 16);
+        send_window(current);
+        repeat (20) @(posedge clk);
+        check(recorded_valid && (int'(recorded_timing) == timer_of(current.recorded))
+              && (int'(recorded_ssb) == current.ssb) && (int'(recorded_hyp) == CENTRE_HYP),
+              $sformatf("%s: recorded timing %0d SSB %0d, expected %0d SSB %0d", current.name, recorded_timing,
+                        recorded_ssb, timer_of(current.recorded), current.ssb));
+        check(int'(drop_count) == dropped_before + current.drops,
+              $sformatf("%s: drop count %0d, expected %0d", current.name, drop_count,
+                        dropped_before + current.drops));
+
+        wait_index(current.deliver_index + current.deadline);
+        check(copy_first == current.capture_start + SSS_OFFSET,
+              $sformatf("%s: capture at S = %0d, expected %0d", current.name, copy_first,
+                        current.capture_start + SSS_OFFSET));
+        cells_due = cells_before(base + HALF_FRAME);
+        check(cells_seen == cells_due, $sformatf("%s: %0d cells seen, %0d expected", current.name, cells_seen,
+                                                 cells_due));
+        // a missed or extra cell is not carried into the next burst
+        cells_seen = cells_due;
+
+        // timings in the table, each with its own sums
+        for (int timing = 0; timing < 4; timing++) begin
+          reported[burst][timing] = 1'b0;
+          foreach (table_model[entry]) begin
+            if ((table_model[entry].pci == chain_pci(scene, timing)) && (table_model[entry].ssb == current.ssb)
+                && (table_model[entry].count == 1)) begin
+              reported[burst][timing] = 1'b1;
+            end
+          end
+        end
+
+        burst_close <= 1'b1;
+        @(posedge clk);
+        burst_close <= 1'b0;
+        repeat (2000) @(posedge clk);
+        check_drain(burst, current.drops, current.name);
+        next++;
+      end
+
+      // every timing in every 4 bursts
+      for (int start = 0; start + 4 <= CHAIN_BURSTS; start++) begin
+        for (int timing = 0; timing < 4; timing++) begin
+          bit seen;
+          seen = 1'b0;
+          for (int burst = start; burst < start + 4; burst++) seen |= reported[burst][timing];
+          check(seen, $sformatf("%s: PCI %0d not reported in bursts %0d to %0d", chain_name(scene),
+                                chain_pci(scene, timing), start, start + 3));
+        end
+      end
+      $display("%s SSB %0d over %0d bursts: %0d checks failed", chain_name(scene), scene % 4, CHAIN_BURSTS,
+               failed - failed_before);
     end
 
     check(cells_seen == expected.size(), $sformatf("%0d cells seen, %0d expected", cells_seen, expected.size()));
