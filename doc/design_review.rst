@@ -77,29 +77,33 @@ The findings of the architecture review are given in the following table.
        is never detected.
      - high
      - Detections within 4 samples and of one hypothesis share the capture.
-       Each SSB index keeps the latest timing and the timing span of its
-       last capture that ran to its end, and a detection's turn is its
-       distance behind that timing in cyclic timing order; a detection
-       within 4 samples of every timing of that capture has turn 0. A
-       detection whose turn exceeds the priority of the gathering group or
-       of the capture at its SSB index replaces that group or abandons
-       that capture. Equal priorities never pre-empt. N timings that
+       Each SSB index keeps the latest timing, the timing span and the
+       member peaks (NID2 and rank in the window) of its last capture that
+       ran to its end, and a detection's turn is its distance behind that
+       timing in cyclic timing order; a detection that was one of those
+       peaks and lies within 4 samples of every timing of that capture has
+       turn 0. A detection whose turn exceeds the priority of the gathering
+       group or of the capture at its SSB index replaces that group or
+       abandons that capture. Equal priorities never pre-empt. N timings that
        collide in every burst at one SSB index are captured in turn, each
        at least once in every N bursts, for any N and at every SSB index
        independently, a timing within 4 samples of a shared capture that
-       it cannot join included.
+       it cannot join, or of two timings that cannot share one, included.
      - collisions run (cells 2 samples apart, a shared pair and a cell
        96 samples (50 us) later captured in turn over two rounds in one
        burst, two cells with the same NID2, three cells 9 samples apart
        over six bursts), turns run (two timings at each of 8 SSB indices
        over 4 bursts, three at each of 4 indices over 8 bursts), beside
        run (three timings at one index, 411, 414 and 418 on partition 0
-       and 3154, 3158 and 3159 on partition 1, over 6 bursts), SSS unit
-       bench (pre-emption in each capture phase, 96-sample pair over three
-       bursts, three and six timings at one index, two at each of 8
+       and 3154, 3158 and 3159 on partition 1, over 6 bursts), chain run
+       (four timings at one index, 1234, 1237, 1240 and 1252 on partition
+       0 and 3154, 3158, 3160 and 3170 on partition 1, over 8 bursts), SSS
+       unit bench (pre-emption in each capture phase, 96-sample pair over
+       three bursts, three and six timings at one index, two at each of 8
        indices, three at each of 4 indices, nine at one index in two
-       windows over 18 bursts, three timings at one index with the outer two
-       5 to 8 samples apart in 18 scenes over 6 bursts)
+       windows over 18 bursts, three timings at one index with the outer
+       two 5 to 8 samples apart in 18 scenes over 6 bursts, four timings
+       whose first three form a chain in 32 scenes over 8 bursts)
      - passes: collisions, turns and beside runs (top-signoff-19) and the
        SSS unit bench (7,233 checks). The beside run and the unit bench's
        beside scenes fail on the RTL of 7d186fe, which served the anchor's

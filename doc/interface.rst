@@ -977,6 +977,12 @@ outcomes where detections meet are given in the following table.
      - Dropped in the burst of that capture, and captured in its turn with
        its own sums, since its turn is counted from the served group's
        latest timing.
+   * - Timing within 4 samples of a served group that was not in its
+       capture, such as the middle of three timings whose outer two are
+       more than 4 samples apart
+     - Keeps its turn, since only the served group's own peaks (NID2 and
+       rank in the window) have turn 0, and is captured in its turn with
+       its own sums or sharing a capture with one neighbour.
    * - Two detections with the same NID2 in one capture
      - The second cannot take the NID1 already assigned to the first, so
        they never resolve to the same PCI.

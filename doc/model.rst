@@ -244,6 +244,10 @@ beside         band 0: PCI 539, 897 and 85 (NID2 2, 0 and 1) 0, 3 and 7 samples
                after the SSB 0 position, band 1: PCI 595, 306 and 818 (NID2 1, 0
                and 2) 0, 4 and 5 samples after it, 20 LSB per RE, in white noise
                at 0 dB of LSB^2
+chain          band 0: PCI 944, 39, 298 and 309 (NID2 2, 0, 1 and 0) 0, 3, 6 and
+               18 samples after the SSB 0 position, band 1: PCI 917, 888, 871 and
+               864 (NID2 2, 0, 1 and 0) 0, 4, 6 and 16 samples after it, 25 LSB
+               per RE, in white noise at 0 dB of LSB^2
 ============== ====================================================================
 
 The generator reads NUM_HYP from ``rtl/csm_pkg.sv``, so the cases must be
@@ -270,6 +274,11 @@ turns      PCI 449, 16 samples after PCI 918        17
 beside     PCI 85, 7 samples after PCI 539          8
 beside     PCI 306, 4 samples after PCI 595         5
 beside     PCI 818, 5 samples after PCI 595         6
+chain      PCI 298, 6 samples after PCI 944         7
+chain      PCI 309, 18 samples after PCI 944        19
+chain      PCI 888, 4 samples after PCI 917         5
+chain      PCI 871, 6 samples after PCI 917         7
+chain      PCI 864, 16 samples after PCI 917        17
 ========== ======================================== =================
 
 The model gives these results on the cases, with every cell that shares a

@@ -564,18 +564,23 @@ cyclic prefix) share one capture, taken at their earliest timing T0. Any
 other detection is captured only if the capture is free. Otherwise it is
 dropped, counted, and recorded with its timing and SSB index.
 
-Each SSB index keeps the hypothesis, the latest timing and the timing span
-of the last group whose capture ran to its end there, its served group. It
-is written when the capture resolves its last member, never by an abandoned
-capture or a group dropped for lateness, and is cleared by CTRL.enable. A
-detection's turn at its SSB index is the served key less its own key, modulo
-2^17, where a key is the 14-bit timing followed by the 3-bit hypothesis, and
-the served key holds the served group's latest timing. The timing next after
-the served group therefore has the largest turn, and the timings before it
-follow in cyclic order. A detection with the served hypothesis and a timing
-within 4 samples of every timing of the served group, so that it could have
-shared that capture, has turn 0, as has every detection at an SSB index with
-no served group. A group's priority is the largest turn among its members.
+Each SSB index keeps the hypothesis, the latest timing, the timing span and
+the member peaks of the last group whose capture ran to its end there, its
+served group. A peak is named by its NID2 and its rank in the window,
+strongest or runner-up, which the detector sends with each detection. The
+served group is written when the capture resolves its last member, never by
+an abandoned capture or a group dropped for lateness, and is cleared by
+CTRL.enable. A detection's turn at its SSB index is the served key less its
+own key, modulo 2^17, where a key is the 14-bit timing followed by the 3-bit
+hypothesis, and the served key holds the served group's latest timing. The
+timing next after the served group therefore has the largest turn, and the
+timings before it follow in cyclic order. A detection that was one of the
+served group's peaks, with the served hypothesis and a timing within 4
+samples of every timing of the served group, has turn 0, so that a served
+cell whose peak moves by a few samples is not captured again ahead of its
+turn. Every detection at an SSB index with no served group has turn 0 too.
+A timing within 4 samples of the served group that was not in its capture
+keeps its turn. A group's priority is the largest turn among its members.
 
 A detection at the gathering group's SSB index whose turn exceeds the
 group's priority replaces that group. The replaced members are dropped and
@@ -589,9 +594,13 @@ priorities never pre-empt, so the earlier group keeps its place, and groups
 at different SSB indices never pre-empt each other. N timings that collide
 in every burst at one SSB index are therefore captured in turn in timing
 order, each at least once in every N bursts and exactly once when no two
-share a capture, for any N and at every SSB index independently. A timing
-within 4 samples of a shared capture that it cannot join is served in its
-turn in the same way. The recorded timing is the newest dropped detection,
+share a capture, for any N and at every SSB index independently. This
+holds whatever the order in which a window's detections arrive and replace
+one another. A timing within 4 samples of a shared capture that it cannot
+join, or within 4 samples of two timings that cannot share a capture, is
+served in its turn in the same way. A served cell whose peak changes rank
+between bursts, when another peak of its NID2 passes it, is not known as
+served in that burst and takes the turn of its timing. The recorded timing is the newest dropped detection,
 replaced group or abandoned group, with its SSB index and hypothesis.
 
 The capture copies samples S to S + 127 (S taken from T0) into the capture
@@ -2036,6 +2045,12 @@ deliberate error that must be seen to fail.
        over 6 bursts each: each timing is reported with count 1 at least
        once in every 3 bursts, and the captured members, capture start,
        drops and RECORDED follow the rule model, which shares captures.
+       Four timings at one SSB index, T1 to T4, with T2 2 to 4 samples
+       after T1, T3 at most 4 after T2 and at least 5 after T1, and T4 5
+       to 12 after T3, at SSB 0 to 3, 16 scenes with NID2 2, 0, 1 and 0 and
+       16 with other NID2 orders, over 8 bursts each: each timing is
+       reported with its own sums at least once in every 4 bursts, and
+       the captures, drops and RECORDED follow the rule model.
        SS-RSRP within 0.1 dB of a floating-point model.
    * - ``run_loop.sh`` (``loop_tb``)
      - ``loop_slice`` with ``csm_maf``
@@ -2319,6 +2334,20 @@ following table.
        reported, with a count of 1, at least once in every 3 bursts, DROPS
        must rise in every burst, and DROPS and RECORDED must equal the
        model's.
+   * - chain
+     - Four timings at one SSB index, the middle one of the first three
+       within 4 samples of the other two, which are more than 4 samples
+       apart, and the fourth beyond them, from the chain case. Partition 0
+       holds PCI 944, 39, 298 and 309 (NID2 2, 0, 1 and 0) with their peaks
+       at timer 1234, 1237, 1240 and 1252 (the case's SSB 0 played at index
+       1, SSB_TOLERANCE 21, PSS_THRESHOLD 19), and partition 1 PCI 917,
+       888, 871 and 864 (NID2 2, 0, 1 and 0) at 3154, 3158, 3160 and 3170
+       (played at index 3, SSB_TOLERANCE 19, PSS_THRESHOLD 22), both at
+       L = 4, 25 LSB per RE in noise of 1 LSB, and the reset SSS_THRESHOLD
+       and PEAK_WINDOW. Eight rounds with a burst each, the detection chain
+       model deciding every capture. Each PCI must be reported, with a
+       count of 1, at least once in every 4 bursts, and DROPS and RECORDED
+       must equal the model's after every burst.
 
 SS-RSRP, alone or summed, must equal the model's integer SSS path exactly,
 and must be within 0.05 dB of the double-precision model (Section 3.7). The
@@ -2379,8 +2408,9 @@ are listed in the following table.
        bench holds test_mode at 0, and the scan flush simulation holds
        both resets inactive.
 
-The eleven runs simulate about 3,295,000 ``clk_core`` cycles in all, of
-which turns takes 1,284,000, queue_full 701,000 and beside 286,000.
+The twelve runs simulate about 3,666,000 ``clk_core`` cycles in all, of
+which turns takes 1,284,000, queue_full 701,000, chain 372,000 and beside
+286,000.
 Sign-off's bench check timed the top's eleven at 124 s (top-signoff-19)
 and the partition's nine, all but turns and beside, at 50 s
 (band-signoff-15), each beside other layout or check runs, over the aim of
