@@ -1312,6 +1312,18 @@ it differs from the RTL commit.
      - 4ae2959 (flow feec6a5)
      - no
 
+   * - chain-tests-1
+     - tests of the served-peak intake on the RTL of 3b1bd47: the chain run (38 errors) and the SSS unit bench's chain scenes (344 checks) fail; all pass on the new RTL, crowd_phases 64 of 64
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24d01e0 (benches 3a3b795)
+     - no
+
 Records
 =======
 
@@ -1429,6 +1441,9 @@ Each run that decided something has a short record, listed below.
    * - `relayout_3.rst <relayout_3.rst>`_
      - Both levels laid out again with the served-group intake, and the
        top's port-skew step
+   * - `chain_tests_1.rst <chain_tests_1.rst>`_
+     - The middle timing of a chain of three served in turn, and the
+       tests that fail on the old intake
 
 The sign-off logs of the last runs, those of relayout-3, are excerpted
 in ``band_signoff_15.txt`` and ``top_signoff_19.txt`` (earlier
