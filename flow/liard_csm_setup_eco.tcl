@@ -122,6 +122,24 @@ dict for {name arrival} $arrivals {
 puts "port_skew: [llength $removed] far-sink buffers removed ($removed)"
 
 # ----------------------------------------------------------------------------
+# Detoured nets
+# ----------------------------------------------------------------------------
+# The eco stage's incremental route laid apb_pwdata[8] over 5,810 um for
+# pins 736 um apart (relayout-4), 727 fF on the port against the 600 fF
+# limit. Nets routed more than twice their pins' span plus 200 um are
+# routed again with the edits below.
+set detoured {}
+foreach line [split [exec env DATABASE=$out_dir/7_4_setup_eco.odb \
+    openroad -python -no_init -no_splash -exit $flow_dir/liard_csm_setup_eco_detours.py] \n] {
+  if {[lindex $line 0] eq "detour"} {
+    lassign $line unused name length span
+    puts [format "detour: %s routed %.1f um for pins %.1f um apart" $name $length $span]
+    lappend detoured $name
+  }
+}
+puts "detour: [llength $detoured] nets routed again"
+
+# ----------------------------------------------------------------------------
 # Delay in front of early port registers
 # ----------------------------------------------------------------------------
 # Port registers more than 0.35 ns before the mean get two buffers in
@@ -156,7 +174,7 @@ dict for {net_name loads} $early {
   puts "port_skew: [llength $loads] early port registers on $net_name behind two buffers"
 }
 legalize_changed $before
-lassign [unroute_changed $before $merged] nets cells
+lassign [unroute_changed $before [concat $merged $detoured]] nets cells
 puts "port_skew: $delayed delay buffers added, $nets nets rerouted"
 global_route -end_incremental
 

@@ -65,7 +65,7 @@ else
     setup_eco)     inputs+=("$root/flow/setup_round.tcl" "$root/flow/clock_report.tcl" "$root/flow/reroute.tcl" "$root/flow/extract_corners.tcl") ;;
     finish)        inputs+=("$root/flow/reroute.tcl") ;;
   esac
-  for file in "$root/flow/${level}_$stage.tcl" "$root"/constraints/${level}_*.sdc; do
+  for file in "$root/flow/${level}_$stage.tcl" "$root/flow/${level}_${stage}"_*.py "$root"/constraints/${level}_*.sdc; do
     if [ -e "$file" ]; then
       inputs+=("$file")
     fi
