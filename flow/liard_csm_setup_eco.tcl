@@ -124,10 +124,15 @@ puts "port_skew: [llength $removed] far-sink buffers removed ($removed)"
 # ----------------------------------------------------------------------------
 # Detoured nets
 # ----------------------------------------------------------------------------
-# The eco stage's incremental route laid apb_pwdata[8] over 5,810 um for
-# pins 736 um apart (relayout-4), 727 fF on the port against the 600 fF
-# limit. Nets routed more than twice their pins' span plus 200 um are
-# routed again with the edits below.
+# The eco stage's buffer_ports put a second input buffer in front of the
+# port buffer of apb_pwdata[8]. With no free site beside the west-edge pin
+# it was legalized 737 um away beside the APB bridge, and the incremental
+# route laid the port net over 5,810 um for pins 736 um apart (relayout-4):
+# 727 fF on the port against the 600 fF limit. Routed again to the same
+# buffer, it took the same detour. Nets routed more than twice their pins'
+# span plus 200 um are routed again with the edits below; on an input port
+# net whose buffer only drives another buffer, that stacked buffer is taken
+# out first, so the port drives the buffer that the route stage reached.
 set detoured {}
 foreach line [split [exec env DATABASE=$out_dir/7_4_setup_eco.odb \
     openroad -python -no_init -no_splash -exit $flow_dir/liard_csm_setup_eco_detours.py] \n] {
@@ -137,7 +142,47 @@ foreach line [split [exec env DATABASE=$out_dir/7_4_setup_eco.odb \
     lappend detoured $name
   }
 }
-puts "detour: [llength $detoured] nets routed again"
+
+# loads of a net, antenna diodes aside
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne [lindex $::kit(antenna_cell) 0]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set unstacked 0
+foreach name $detoured {
+  set net [$block findNet $name]
+  if {[llength [$net getBTerms]] != 1 || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} {
+    continue
+  }
+  set loads [net_loads $net]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set stacked [[lindex $loads 0] getInst]
+  set output  [[$stacked findITerm X] getNet]
+  set next    [net_loads $output]
+  if {![string match sg13g2_buf_* [[$stacked getMaster] getName]] || [llength $next] != 1 ||
+      ![string match sg13g2_buf_* [[[[lindex $next 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  puts "detour: [$stacked getName] taken out of $name, which now drives [[[lindex $next 0] getInst] getName]"
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $stacked} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $stacked
+  odb::dbNet_destroy $output
+  incr unstacked
+}
+puts "detour: [llength $detoured] nets routed again, $unstacked stacked input buffers taken out"
 
 # ----------------------------------------------------------------------------
 # Delay in front of early port registers
