@@ -69,7 +69,7 @@ The findings of the architecture review are given in the following table.
        are in.
      - core_reset run (strong signal, reset, weak signal, energy and
        detections against the model), four-state reset simulation
-     - passes: core_reset run (energy and detections against the model) and the four-state reset simulation of both final netlists (project-checks-17)
+     - passes: core_reset run (energy and detections against the model) and the four-state reset simulation of both final netlists (project-checks-18)
    * - Colliding SSB timings dropped on every burst
      - Two synchronized sites give PSS peaks 2 to 3 samples apart. One
        cell holds the capture, the other is dropped on every burst because
@@ -104,14 +104,17 @@ The findings of the architecture review are given in the following table.
        windows over 18 bursts, three timings at one index with the outer
        two 5 to 8 samples apart in 18 scenes over 6 bursts, four timings
        whose first three form a chain in 32 scenes over 8 bursts)
-     - passes: collisions, turns and beside runs (top-signoff-19) and the
-       SSS unit bench (7,233 checks). The beside run and the unit bench's
-       beside scenes fail on the RTL of 7d186fe, which served the anchor's
-       timing alone (beside-tests-1); the turns run and the unit bench's
-       scenes at several indices fail on the RTL of 72b4b46
-       (turns-tests-1). A served timing that moves by more than 4 samples
-       between bursts counts as a new timing, and the 14-bit timer's wrap
-       is not simulated within one index.
+     - passes: collisions, turns, beside and chain runs (top-signoff-21)
+       and the SSS unit bench (15,985 checks). The chain run and the unit
+       bench's chain scenes fail on the RTL of 3b1bd47, which gave turn 0
+       to any timing within 4 samples of the served group
+       (chain-tests-1); the beside run and scenes fail on the RTL of
+       7d186fe (beside-tests-1); the turns run and the unit bench's scenes
+       at several indices fail on the RTL of 72b4b46 (turns-tests-1). A
+       served timing that moves by more than 4 samples between bursts
+       counts as a new timing, a served peak that changes rank when
+       another peak of its NID2 passes it is not known as served, and the
+       14-bit timer's wrap is not simulated within one index.
    * - Cells sharing a capture get the same SS-RSRP
      - Cells at -80 and -90 dBm share a capture. RSRP taken as the power
        of the 127 SSS subcarriers is their sum, so the weaker cell reads

@@ -19,10 +19,10 @@ The tables marked as generated are written by
 ``scripts/integration_tables.py`` from the build (hand-off views, flow
 logs and sign-off reports) into ``doc/integration/``. Each names the runs
 that made its figures, and a rebuild refreshes them by running the script
-again. The views come from band-route-15 and top-route-16, built in a
-fresh clone from an empty build folder with the RTL of commit 4ae2959 and
-the flow of commit feec6a5, and the sign-off figures from band-signoff-15
-and top-signoff-19 of the same run (relayout-3, ``runs/relayout_3.rst``).
+again. The views come from band-route-16 and top-route-19, built in a
+fresh clone from an empty build folder with the RTL of commit 24d01e0 and
+the flow of commit dc9770f, and the sign-off figures from band-signoff-16
+and top-signoff-21 of the same run (relayout-4, ``runs/relayout_4.rst``).
 Neither level is signed off (Section 9).
 
 
@@ -98,10 +98,10 @@ layout results of Section 7.
 
 Both figures are static drops with ideal supplies on every pin shape, so
 the top's figure holds the supply along the whole length of each
-TopMetal2 strap. The two levels' worst drops add to 2.55 mV, or 0.24% of
-1.08 V (band-signoff-15 and top-signoff-19). The chip must
+TopMetal2 strap. The two levels' worst drops add to 2.86 mV, or 0.26% of
+1.08 V (band-signoff-16 and top-signoff-21). The chip must
 therefore hold VDD and VSS at the block's TopMetal2 straps, everywhere
-along them, within 29.8 mV (2.76%) of the slow corner's 1.08 V, counting its own grid and package. A chip that feeds
+along them, within 29.5 mV (2.74%) of the slow corner's 1.08 V, counting its own grid and package. A chip that feeds
 the straps only at their ends adds the drop along the straps, which the
 specification plans at 13 mV at 120 mA and which was not measured.
 
@@ -124,8 +124,8 @@ come from the headers of the hand-off SDC (Section 4.3).
 Inside the block the top's tree drives each partition's clock pin early
 by the partition's own mean (the ``csm_band`` row), so that the
 partitions' registers and the slices' registers meet within 150 ps. The
-top's register skew is 1.034 ns and the skew at its port registers
-0.484 ns (top-signoff-19). The clock files and views of both levels are
+top's register skew is 0.667 ns and the skew at its port registers
+0.256 ns (top-signoff-21). The clock files and views of both levels are
 written with an ideal edge at the clock pin, with no driving cell. A chip
 whose tree gives the pin a slower edge sees the registers later than the
 table says: the hand-off SDC's sg13g2_buf_2 on the top's clock pins, for
@@ -219,7 +219,7 @@ at its derated arrival, late for ``-max`` and early for ``-min``. The
 hand-off SDC counts from the mean that the views assume. On the netlist,
 sign-off therefore reads the input checks tighter and the output checks
 looser than the hand-off SDC, by the amounts in the following generated
-table (handoff-check-6, from the reference registers' arrivals).
+table (handoff-check-7, from the reference registers' arrivals).
 
 .. include:: integration/reference.rst
 
@@ -327,15 +327,15 @@ clocks, so they need no lockup latches.
 .. include:: integration/scan.rst
 
 In shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is
-forced on and both clocks run at 25 MHz. The longest chain, 1,816
-flip-flops, takes 72.64 us to load at 25 MHz. In functional mode both
+forced on and both clocks run at 25 MHz. The longest chain, 1,874
+flip-flops, takes 74.96 us to load at 25 MHz. In functional mode both
 pins must be held at 0. ``test_mode`` is static in every mode. The shift
 SDC gives every port 10 ns of the 40 ns period. The Liberty views do not
 model shift mode, so shift timing at the chip needs the netlist and SPEF
 with ``<level>_shift_<corner>.sdc``. Sign-off timed shift mode at three
-corners at both levels, with 24.597 ns of setup and 0.079 ns of hold slack
-at the top (top-signoff-19). ``make signoff`` shifts a pattern through
-every chain of both final netlists (project-checks-17), as ``make
+corners at both levels, with 24.362 ns of setup and 0.085 ns of hold slack
+at the top (top-signoff-21). ``make signoff`` shifts a pattern through
+every chain of both final netlists (project-checks-18), as ``make
 gate-sims`` does.
 
 
@@ -453,14 +453,14 @@ derate, as the views are written. Reset inputs of the top are shown but
 not judged, since their ``set_max_delay -ignore_clock_latency`` bound has
 no equivalent in a Liberty view.
 
-The results of handoff-check-6 are listed in the following generated
+The results of handoff-check-7 are listed in the following generated
 table, as the largest difference of model slack minus flat slack over the
 judged ports.
 
 .. include:: integration/liberty.rst
 
 The partition's fast view agrees with its netlist within the bound, and
-its slow view misses at one port check, cfg_req setup, by 0.036 ns. The
+its slow view misses at one port check, cfg_req setup, by 0.033 ns. The
 top's views miss at many ports (Section 9). With the 5% derate, the
 views read input checks more optimistic than the netlist by the derated
 columns of the table, because the derate does not act on check arcs. An integrator who times the block by its views must keep that
@@ -480,29 +480,30 @@ its figure.
    * - Item
      - What the chip must know
    * - Sign-off
-     - Neither level is signed off. band-signoff-15 is OPEN on the
+     - Neither level is signed off. band-signoff-16 is OPEN on the
        mutants check, a tool row: sign-off's proof of one equivalent
        mutant did not end under its CPU limit, so the check reads 25 of
-       30 against 26 needed. top-signoff-19 is OPEN only on the levels
+       30 against 26 needed. top-signoff-21 is OPEN only on the levels
        check, which follows the partition. Every other check passes at
-       both levels; the top's port skew, 0.484 ns, by 0.016 ns.
+       both levels.
    * - Liberty views
-     - They disagree with the flat netlist beyond the 30 ps bound at 386
-       port checks at the slow corner and 107 at the fast corner, by up to
-       0.134 ns in setup and 0.368 ns in hold per port group at slow
-       (Section 8.2).
+     - They disagree with the flat netlist beyond the 30 ps bound at 464
+       port checks at the slow corner and 177 at the fast corner, by up to
+       0.138 ns in setup and 0.288 ns in hold per port group at slow, both
+       on the APB ports (Section 8.2).
        The views' scalar arcs are characterised at an ideal edge on each
        port, while the top's inputs drive long port wires. Written at the
        hand-off SDC's port slews, the view still missed at 131 checks,
        mostly output hold (liberty-slew-trial-1). Time the top flat, with
-       its netlist and SPEF, until this is closed. Both of the
-       partition's views meet the bound.
+       its netlist and SPEF, until this is closed. The partition's fast
+       view meets the bound, and its slow view misses it by 0.003 ns at
+       cfg_req setup.
    * - Pre-route RC against extraction
      - Not met at either level. It concerns the next block's flow, not
        the views, which come from extraction.
    * - Bench time
-     - The bench's eleven runs took 124 s as sign-off timed them in
-       relayout-3, beside other jobs, over its 40 s aim. It changes no
+     - The bench's twelve runs took 173 s as sign-off timed them in
+       relayout-4, beside other jobs, over its 40 s aim. It changes no
        view.
    * - SS-RSRP of a later member of a common capture
      - Up to 0.032 dB from the double-precision model at some NCO
@@ -583,7 +584,7 @@ one capacitance per um for each layer can (``runs/rc_bound_1.rst``).
 were fitted on band-signoff-2, where the worst path drifted 0.32 ns from
 placement and 0.28 ns from the tree to sign-off, and are given in the
 following table. Their drift on the final runs is in the README
-(``scripts/wns_drift.py`` on band-route-15 and top-route-16).
+(``scripts/wns_drift.py`` on band-route-16 and top-route-19).
 
 .. list-table::
    :header-rows: 1

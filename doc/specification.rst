@@ -2119,7 +2119,7 @@ partitions, strobe for strobe. Every report word and gain word of the copy
 must then equal its source's, and so must STATUS, SLOT_HWM, DROPS,
 RECORDED and DETECT_COUNT.
 
-The eleven runs are selected with ``+test=NAME`` and are listed in the
+The twelve runs are selected with ``+test=NAME`` and are listed in the
 following table.
 
 .. list-table::
@@ -2357,7 +2357,7 @@ search holds at -32768. RSSI, alone or summed, must equal the model's
 exactly. All other results (burst power, gain words, PCIs, counts, report
 words) must match the model exactly.
 
-A twelfth run, crowd_phases, plays queue_full's crowd round at every phase
+A thirteenth run, crowd_phases, plays queue_full's crowd round at every phase
 of band 2's NCO, 0 to 1,008 strobes in steps of 16, each round reported by
 the burst after it. It takes about 4,250,000 cycles, beyond the aim of
 40 s, so it is not one of the sign-off runs. ``tb/unit/run_crowd.sh`` runs
@@ -2411,9 +2411,9 @@ are listed in the following table.
 The twelve runs simulate about 3,666,000 ``clk_core`` cycles in all, of
 which turns takes 1,284,000, queue_full 701,000, chain 372,000 and beside
 286,000.
-Sign-off's bench check timed the top's eleven at 124 s (top-signoff-19)
-and the partition's nine, all but turns and beside, at 50 s
-(band-signoff-15), each beside other layout or check runs, over the aim of
+Sign-off's bench check timed the top's twelve at 173 s (top-signoff-21)
+and the partition's nine, all but turns, beside and chain, at 69 s
+(band-signoff-16), each beside other layout or check runs, over the aim of
 40 s for all runs together, which gate-level
 simulation and mutation testing need because they repeat the runs many
 times. Clock gating of the data

@@ -1323,6 +1323,105 @@ it differs from the RTL commit.
      - n/a
      - 24d01e0 (benches 3a3b795)
      - no
+   * - band-route-16
+     - partition to GDS in a fresh clone on a replaced machine by make csm_band-abstract (relayout-4)
+     - +0.016
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 55.49% (band-signoff-16)
+     - 66,530
+     - 24d01e0
+     - no
+   * - band-signoff-16
+     - sign-off on band-route-16, OPEN on mutants (tool row, 25 of 30)
+     - +0.347
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - see project-checks-18
+     - 50,471 logic cells
+     - 24d01e0 (checkout 8edcd70)
+     - no
+   * - top-route-17
+     - top to GDS on band-route-16 (relayout-4); port-skew step against every clk_core register's mean, no buffer removed
+     - +0.016
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - see top-route-19
+     - see top-route-19
+     - 24d01e0 (flow 471b8da, checkout 8edcd70)
+     - no
+   * - top-signoff-20
+     - sign-off on top-route-17, stopped after FAIL on electrical (apb_pwdata[8] 727 fF, routed over 5,810 um)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 24d01e0 (flow 471b8da)
+     - no
+   * - top-route-18
+     - top-route-17's setup, finish and abstract stages again with the detoured net routed again: same 5,821 um path, not signed off
+     - +0.016
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - 24d01e0 (flow 1b192f4)
+     - no
+   * - top-route-19
+     - the same with the stacked input buffer taken out first: apb_pwdata[8] 704 um
+     - +0.016
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 85.08% (top-signoff-21)
+     - 49,365
+     - 24d01e0 (flow dc9770f)
+     - no
+   * - top-signoff-21
+     - sign-off on top-route-19, OPEN on levels alone; port skew 0.256 ns against 0.5
+     - +0.406
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - see project-checks-18
+     - 36,983 logic cells
+     - 24d01e0 (flow dc9770f)
+     - no
+   * - project-checks-18
+     - project checks on relayout-4: 13 of 15; rc_correlation fails at both levels; flat timing passes (+0.016 ns setup, +0.064 ns hold)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24d01e0 (flow dc9770f)
+     - no
+   * - handoff-check-7
+     - hand-off views of relayout-4 read back: LEF, GDS, SDC pass; partition slow view 1 fault (cfg_req, 0.033 ns); top Liberty 464 and 177 faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24d01e0 (flow dc9770f)
+     - no
 
 Records
 =======
@@ -1444,10 +1543,16 @@ Each run that decided something has a short record, listed below.
    * - `chain_tests_1.rst <chain_tests_1.rst>`_
      - The middle timing of a chain of three served in turn, and the
        tests that fail on the old intake
+   * - `relayout_4.rst <relayout_4.rst>`_
+     - Both levels laid out again with the served-peak intake, the
+       port-skew step against sign-off's reference, and a detoured port
+       net routed again
 
-The sign-off logs of the last runs, those of relayout-3, are excerpted
-in ``band_signoff_15.txt`` and ``top_signoff_19.txt`` (earlier
-``top_signoff_18.txt`` on top-route-15, ``band_signoff_14.txt`` and
+The sign-off logs of the last runs, those of relayout-4, are excerpted
+in ``band_signoff_16.txt`` and ``top_signoff_21.txt`` (earlier
+``top_signoff_20.txt`` on top-route-17, ``band_signoff_15.txt`` and
+``top_signoff_19.txt`` of relayout-3, ``top_signoff_18.txt`` on
+top-route-15, ``band_signoff_14.txt`` and
 ``top_signoff_17.txt`` of relayout-2, ``band_signoff_13.txt`` and ``top_signoff_16.txt`` of relayout-1,
 ``band_signoff_12.txt`` and ``top_signoff_15.txt`` of release 1.0,
 ``band_signoff_11.txt``, ``top_signoff_14.txt``, ``band_signoff_10.txt``,
@@ -1459,11 +1564,11 @@ in ``band_signoff_15.txt`` and ``top_signoff_19.txt`` (earlier
 ``band_signoff_6.txt``, ``top_signoff_6.txt``, ``band_signoff_5.txt``,
 ``top_signoff_5.txt``, ``band_signoff_4.txt``, ``band_signoff_2.txt`` and
 ``top_signoff_1.txt``), and flat timing across the levels in
-``flat_timing_13.txt`` (earlier ``flat_timing_12.txt`` to
+``flat_timing_14.txt`` (earlier ``flat_timing_13.txt`` to
 ``flat_timing_1.txt``); the project checks on the last runs are in
-``project_checks_17.txt`` (earlier ``project_checks_16.txt`` to
+``project_checks_18.txt`` (earlier ``project_checks_17.txt`` to
 ``project_checks_9.txt``); the mutants of the current RTL and bench are
-in ``band_signoff_15.txt`` and ``top_signoff_19.txt``, those of release
+in ``band_signoff_16.txt`` and ``top_signoff_21.txt``, those of release
 1.0's RTL in ``band_mutants_12.txt`` and ``band_mutants_13.txt`` (workload's timer
 pass), earlier ``band_signoff_11.txt``, ``top_signoff_14.txt`` and, for the
 bit-exact SSS bench, band-mutants-11 (figures in ``runs/clock_flow_1.rst``),
@@ -1472,15 +1577,15 @@ and before them ``band_mutants_10.txt`` and ``top_mutants_1.txt`` (earlier
 are in ``band_size_1.txt`` and ``top_size_1.txt``; the SRAM lead windows are in
 ``sram_lead_2.txt`` (earlier ``sram_lead_1.txt``); the guide RC estimate on the
 rebuilt layouts is in ``rc_estimate_2.txt``; the hand-off read-back of the rebuilt
-layouts is in ``handoff_check_6.txt`` (earlier ``handoff_check_5.txt``, ``handoff_check_4.txt``, ``handoff_check_3.txt`` and ``handoff_check_2.txt``),
+layouts is in ``handoff_check_7.txt`` (earlier ``handoff_check_6.txt``, ``handoff_check_5.txt``, ``handoff_check_4.txt``, ``handoff_check_3.txt`` and ``handoff_check_2.txt``),
 the top's electrical check on the workspace build in ``top_electrical_1.txt``
 and the top view's port-slew trial in ``liberty_slew_trial_1.txt``; placement excerpts are in ``band_place_5.txt``
 and ``top_place_6.txt`` (written by ``scripts/run_excerpt.sh``), earlier
 ones in ``band_place_4.txt`` and ``top_place_5.txt``. Sign-off runs made
 with ``--record`` write their figures to ``signoff.csv``, one row per
 level and figure, so that it holds the last recorded run of each level
-(now band-signoff-15 and top-signoff-19). The pictures of the finished layouts are ``csm_band_final.png``
-(band-route-15) and ``liard_csm_final.png`` (top-route-16), and of the
+(now band-signoff-16 and top-signoff-21). The pictures of the finished layouts are ``csm_band_final.png``
+(band-route-16) and ``liard_csm_final.png`` (top-route-19), and of the
 placements ``csm_band_placed.png`` (band-route-5) and
 ``liard_csm_placed.png`` (top-route-5). In the pictures, registers are red, loop-slice
 registers purple, buffers and inverters orange, other logic grey, SRAMs

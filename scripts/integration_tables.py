@@ -126,9 +126,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="doc/integration")
-    parser.add_argument("--route-runs", default="band-route-15,top-route-16")
-    parser.add_argument("--signoff-runs", default="band-signoff-15,top-signoff-19")
-    parser.add_argument("--check-run", default="handoff-check-6")
+    parser.add_argument("--route-runs", default="band-route-16,top-route-19")
+    parser.add_argument("--signoff-runs", default="band-signoff-16,top-signoff-21")
+    parser.add_argument("--check-run", default="handoff-check-7")
     arguments = parser.parse_args()
     build = arguments.build
     route_runs = dict(zip(LEVELS, arguments.route_runs.split(",")))
